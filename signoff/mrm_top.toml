@@ -91,3 +91,11 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# The kit's extra rule decks (latch-up, LBE, slits and the other maximum-set
+# tables) are left out at this level, as signoff's release run does for a
+# design of over 10,000 cells. Run flat over the 8 mm2 die on one thread each,
+# one of them had not finished after 2 hours 35 minutes (run signoff-2); the
+# five that finished found no errors. The lane's run keeps them.
+[decks]
+extra_rules = false
