@@ -7,6 +7,8 @@ FINAL_NETLISTS := --netlist $(TOP_RUN)/layout/final.v --netlist $(LANE_RUN)/layo
 FLAT_TIMING := scripts/flat_timing.py --top-netlist $(TOP_RUN)/layout/final.v --lane-netlist $(LANE_RUN)/layout/final.v \
   --top-spef '$(TOP_RUN)/parasitics/{corner}.spef' --lane-spef '$(LANE_RUN)/parasitics/{corner}.spef'
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
+# a Python with the klayout module
+PYTHON_EXE ?= python3
 
 # each self-test ahead of its check, on the layouts as they stand, since nothing here builds one
 PROJECT_CHECKS := \
@@ -19,7 +21,8 @@ PROJECT_CHECKS := \
   scan-self-test scan-final \
   bist-netlist-self-test bist-netlist-final \
   floorplan-lane-self-test floorplan-lane-final \
-  floorplan-top-self-test floorplan-top-final
+  floorplan-top-self-test floorplan-top-final \
+  offgrid-shapes-self-test offgrid-shapes
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -94,3 +97,10 @@ check-floorplan-top-self-test:
 	CHECK_DIR=$(CHECKS_OUT)/final/check_floorplan DATABASE=$(BUILD)/mrm_top/final.odb scripts/check_floorplan_test.sh mrm_top
 check-floorplan-top-final:
 	LEVEL=mrm_top DATABASE=$(BUILD)/mrm_top/final.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# the grid rule on the top's own shapes, outside the kit's SRAMs, where sign-off's DRC of the top also marks
+# the off-grid pin shapes of the kit's SRAM layout inside the lanes (about 2.5 minutes)
+check-offgrid-shapes-self-test:
+	$(PYTHON_EXE) scripts/offgrid_shapes.py --self-test
+check-offgrid-shapes:
+	$(PYTHON_EXE) scripts/offgrid_shapes.py --gds $(BUILD)/mrm_top/final.gds --top mrm_top

@@ -297,10 +297,44 @@ area after placement, and utilization counts cells and macros over the core.
      - 10 router markers, DRC clean
      - 318,030
      - signoff-2
+   * - top-10
+     - mrm_top
+     - f367300, release run of ``make signoff``
+     - GDS, sign-off (DRC unfinished)
+     - -0.404 (sign-off, slow)
+     - see signoff-2
+     - -0.072 (sign-off, fast)
+     - 104
+     - 60 router markers; DRC unfinished
+     - 485,377 (81.8%, lanes as macros)
+     - signoff-2
+   * - lane-18
+     - mrm_lane
+     - d82ecd4, release run of ``make signoff``
+     - GDS, views, sign-off
+     - -1.460 (sign-off, slow)
+     - see signoff-3
+     - -0.082 (sign-off, fast, shift)
+     - 2
+     - 9 router markers, DRC clean
+     - 318,030 (54.5%)
+     - signoff-3
+   * - top-11
+     - mrm_top
+     - d82ecd4, release run of ``make signoff``
+     - GDS, sign-off
+     - -0.403 (sign-off, slow)
+     - see signoff-3
+     - -0.065 (sign-off, fast)
+     - 104
+     - no router markers; DRC marks only the kit's SRAMs
+     - 494,096 (82.1%, lanes as macros)
+     - signoff-3
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
 `route-1 <route-1.rst>`_ (lane-6 to lane-12, top-7 and top-8),
 `signoff-1 <signoff-1.rst>`_ (sign-off of lane-11), `route-2 <route-2.rst>`_
-(lane-13 to lane-15 and top-9) and `signoff-2 <signoff-2.rst>`_ (the first
-whole ``make signoff``, lane-16 and top-10).
+(lane-13 to lane-15 and top-9), `signoff-2 <signoff-2.rst>`_ (the first
+whole ``make signoff``, lane-16 and top-10) and `signoff-3 <signoff-3.rst>`_
+(the first complete ``make signoff``, lane-18 and top-11).
