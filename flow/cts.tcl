@@ -17,6 +17,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none {*}$clock_tree_options
+# the builder can leave a long wire on one buffer where sinks sit far from its grid, such as the top's
+# input registers at the die's west edge, 1 mm from their buffer (478 ps of clock slew at typical, run
+# signoff-2). such wires are split by buffers. in the lane, splitting at 300 um spread the ungated
+# registers' clock over 0.85 ns instead of 0.30 ns, so it is left out there
+if {$clock_max_wire_length ne ""} {
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+}
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
 # the builder puts a gated subtree's first buffer among its sinks, which can be hundreds of um from the gate.

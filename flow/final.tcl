@@ -14,7 +14,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 
 # extraction alone does not annotate the timer, whose report would then leave out the wires
-read_spef $out/final.spef
+read_corner_spefs $out/final.spef
 
 set handle [open [report_file final.rpt] w]
 foreach corner {slow fast} {

@@ -78,6 +78,17 @@ proc read_constraints {file} {
     # is not replaced instead, since OpenSTA can fail some time after a delay with a reference pin is deleted
     set_max_delay 30.0 -from [get_ports scan_en] -to [get_clocks *]
     set_min_delay -30.0 -from [get_ports scan_en] -to [get_clocks *]
+
+    # sign-off's electrical check holds every driver to 300 fF, below most cells' own limits in the libraries
+    if {$::max_capacitance ne ""} {
+      set_max_capacitance $::max_capacitance [current_design]
+    }
+    # and the lane's flow holds data slew to a sixth of the period, well below the library's 2.5 ns: a weak
+    # gate on a long wire read 2.0 ns of slew and 1.8 ns of delay once extracted, where the estimates had let
+    # it pass
+    if {$::max_transition ne ""} {
+      set_max_transition $::max_transition [current_design]
+    }
   }
 }
 
@@ -92,13 +103,54 @@ proc load_stage {stage} {
   set_dont_use $::dont_use
   read_constraints $::env(SDC)
   source $::platform/setRC.tcl
+  scale_corner_rc
+}
+
+# sign-off times the slow corner with the extracted capacitance at 1.12 times nominal and the fast corner at
+# 0.88 times (its SPEF units), so the estimates and the extracted parasitics of each corner carry the same factor
+set rc_scale {slow 1.12 fast 0.88 typ 1.0}
+proc scale_corner_rc {} {
+  set handle [open $::platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
+  set wires [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
+  if {[llength $layers] != 4 * 5 || [llength $wires] != 4 * 2} {
+    fail "the platform's wire RC settings are not as expected"
+  }
+  foreach corner $::corners {
+    set scale [dict get $::rc_scale $corner]
+    foreach {- layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {- kind resistance capacitance} $wires {
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+# an extracted SPEF is nominal; each corner reads a copy whose capacitance unit carries the corner's factor
+proc read_corner_spefs {spef} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT @ PF} text] != 1} {
+    fail "$spef has no capacitance unit of 1 PF"
+  }
+  foreach corner $::corners {
+    set copy [file rootname $spef]_$corner.spef
+    set handle [open $copy w]
+    puts -nonewline $handle [string map [list "*C_UNIT @ PF" "*C_UNIT [dict get $::rc_scale $corner] PF"] $text]
+    close $handle
+    read_spef -corner $corner $copy
+  }
 }
 
 # test_mode is static in every mode, so it keeps its case analysis for timing, and is freed only while
 # electrical repair buffers its net
 proc repair_design_all {} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
   set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -4,8 +4,9 @@ source flow/load.tcl
 load_stage final
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# the final stage's extraction, at this corner's factor. extraction alone does not annotate the timer, so
+# a model written after it alone leaves out the wires
+read_corner_spefs $out/final.spef
 
 # the model carries the clock's latency inside the lane, not the source's
 set_clock_latency -source 0 [all_clocks]

@@ -1,6 +1,8 @@
 # synthesis
 set clock_period 7.518
 set synth_blackboxes {}
+# source files whose registers stay one set per instance
+set own_register_sources {lane_port.sv}
 
 # floorplan
 set aspect_ratio 1.5
@@ -58,8 +60,15 @@ set read_register_depth 4
 set read_register_offset 5.0
 set place_density 0.60
 set timing_driven 1
-set setup_margin 0.0
-set hold_margin 0.03
+# the margins cover what the estimates leave out against sign-off's extraction: at signoff-2 the lane's
+# global route read -0.05 ns of setup and sign-off -1.42 ns, and hold -0.01 against -0.08 ns
+set setup_margin 0.3
+set hold_margin 0.08
+# the flow's own limits on data slew (ns) and on a driver's load (pF), empty for the libraries' own
+set max_capacitance 0.3
+set max_transition 1.25
+# slew and capacitance are repaired this many percent below their limits, for the routes and the diodes
+set electrical_margin 30
 
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -68,6 +77,8 @@ set clock_cluster_size 8
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_cluster_diameter 50
 set clock_buffer_distance 100
+# longest clock wire on one buffer, in um; empty for the builder's own
+set clock_max_wire_length {}
 set clock_tree_options {}
 set clock_ndr_width {}
 

@@ -1,6 +1,8 @@
 # synthesis
 set clock_period 7.518
 set synth_blackboxes {mrm_lane}
+# source files whose registers stay one set per instance
+set own_register_sources {}
 
 # floorplan
 set aspect_ratio 1.4
@@ -52,8 +54,16 @@ set scan_no_chain_end *stage1*
 set max_displacement {1000 300}
 set place_density 0.70
 set timing_driven 1
-set setup_margin 0.0
+# the setup margin covers what the estimates leave out against sign-off's extraction. the lane's larger
+# hold margin and electrical limits filled the top's channels with buffers (first global route overflow 898
+# and 201 against 49, run record closure-1), so the top keeps the libraries' limits
+set setup_margin 0.2
 set hold_margin 0.03
+# the flow's own limits on data slew (ns) and on a driver's load (pF), empty for the libraries' own
+set max_capacitance {}
+set max_transition {}
+# slew and capacitance are repaired this many percent below their limits, for the routes and the diodes
+set electrical_margin 0
 
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -62,6 +72,8 @@ set clock_cluster_size 8
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_cluster_diameter 50
 set clock_buffer_distance 100
+# longest clock wire on one buffer, in um; empty for the builder's own
+set clock_max_wire_length {}
 set clock_tree_options {}
 set clock_ndr_width 2
 
