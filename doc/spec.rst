@@ -984,7 +984,10 @@ where nets with more than 4 loads (the shared pixel select, the BIST pattern) do
 not count. A cell of any kind joins when every load lies in the port, which
 brings each reference's beat, assembly and word registers of ``lane_ingest`` and
 their clock gates (one pair for each reference) to the port that writes them.
-Registers with more than 24 loads stay out. A port therefore sends only its two
+Registers with more than 24 loads stay out. Synthesis keeps each port's own
+registers apart although their inputs are equal (the setting
+``own_register_sources``): merged, one address register drove all five macros
+from one port's channel. A port therefore sends only its two
 16-bit pixel streams east, and takes its address, controls and BIST data from
 there, while its write data arrives from the west edge within the channel.
 
@@ -1383,7 +1386,20 @@ with it in the run records.
        reference word registers; run record route-2: each reference's
        registers now sit in its port's channel
 
-The change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
+   * - this change
+     - each ``lane_port`` registers its own copies of the lane's statistics
+       and apply load strobes, of the slot count that selects its pixels, and
+       of the last stage of the BIST compare inputs, from the lane's signals
+       one stage ahead; the lane keeps its own registers of the same names
+       where it reads them. Each copy equals the lane's register, and the
+       bench and the sign-off coverage pass unchanged
+     - run record signoff-3: one register of each of these drove all five
+       ports across the three channels, with setup -1.460 ns at the BIST
+       compare and the pixel select next, and 463.7 fF with 2.99 ns of slew on
+       the statistics load strobe; run record closure-1: with the ports'
+       registers kept apart in synthesis, setup -0.461 ns (lane-21)
+
+The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to
 1,484.64 x 990.36 um (1.470 mm2) and the top to 3,349.92 x 2,392.74 um
 (8.016 mm2), both still at 1.50:1 and 1.40:1 (run signoff-2). The table below

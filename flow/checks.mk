@@ -22,7 +22,8 @@ PROJECT_CHECKS := \
   bist-netlist-self-test bist-netlist-final \
   floorplan-lane-self-test floorplan-lane-final \
   floorplan-top-self-test floorplan-top-final \
-  offgrid-shapes-self-test offgrid-shapes
+  offgrid-shapes-self-test offgrid-shapes \
+  pixel-select-self-test pixel-select
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 
@@ -104,3 +105,10 @@ check-offgrid-shapes-self-test:
 	$(PYTHON_EXE) scripts/offgrid_shapes.py --self-test
 check-offgrid-shapes:
 	$(PYTHON_EXE) scripts/offgrid_shapes.py --gds $(BUILD)/mrm_top/final.gds --top mrm_top
+
+# the bench against the fault that sign-off's mutant of the ports' pixel select makes under Verilog's rules,
+# which its simulator does not show (about 2 minutes each)
+check-pixel-select-self-test:
+	scripts/pixel_select_mutant.sh $(CHECKS_OUT)/pixel_select_self_test --self-test
+check-pixel-select:
+	scripts/pixel_select_mutant.sh $(CHECKS_OUT)/pixel_select

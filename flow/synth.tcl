@@ -30,9 +30,29 @@ foreach module $synth_blackboxes {
 }
 
 # flatten below the level, keeping instance paths in the names
-# the adder map only acts in the fine stage, where techmap runs
-synth -top $level -flatten -run :fine
-synth -top $level -noabc -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $level -flatten -run :coarse
+yosys proc
+yosys flatten
+
+# registers that each instance of a module has for itself stay apart, although their inputs are equal: merged,
+# one address register of the lane's ports drove all five macros from one port's channel (the macros' address
+# slew of run signoff-2). they are marked again once techmap has split them into bits
+proc keep_own_registers {kinds} {
+  foreach source $::own_register_sources {
+    setattr -set keep 1 $kinds a:src=*$source* %i
+  }
+}
+keep_own_registers {t:$*dff*}
+synth -top $level -flatten -run coarse:fine
+
+# the fine stage, with the adder map, which only acts where techmap runs
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+keep_own_registers {t:$_*DFF*}
+opt -fast
+synth -top $level -noabc -run check:
 chformal -remove
 delete t:\$print
 opt -purge

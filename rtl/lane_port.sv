@@ -8,11 +8,9 @@ module lane_port (
   input  logic        access_read,
   input  logic [7:0]  access_address,
   input  logic [63:0] write_data,
-  input  logic        stats_load,
-  input  logic [1:0]  stats_pair,
+  input  logic        stats_load_next,
   output logic [15:0] stats_pixels,
-  input  logic        apply_load,
-  input  logic [1:0]  apply_pair,
+  input  logic        apply_load_next,
   output logic [15:0] apply_pixels,
   input  logic        bist_enable,
   input  logic        bist_mem_enable,
@@ -21,10 +19,10 @@ module lane_port (
   input  logic [7:0]  bist_address,
   input  logic [1:0]  bist_background,
   input  logic        bist_invert,
-  input  logic        bist_check,
-  input  logic [1:0]  bist_check_background,
-  input  logic        bist_check_address,
-  input  logic        bist_check_invert,
+  input  logic        bist_check_next,
+  input  logic [1:0]  bist_check_background_next,
+  input  logic        bist_check_address_next,
+  input  logic        bist_check_invert_next,
   input  logic        bist_clear,
   output logic        bist_fail
 );
@@ -88,6 +86,37 @@ module lane_port (
     read_word <= test_mode ? bypass_word : read_data;
   end
 
+  // the port's own copies of the lane's load strobes, slot count and last compare stage, so that the hold
+  // registers' clock gates and pixel selects, and the compare, are driven from beside them and not from one
+  // register that reaches all five ports. each equals the lane's register of the same name
+  logic       stats_load;
+  logic       apply_load;
+  logic [1:0] slot;
+  logic       bist_check;
+  logic [1:0] bist_check_background;
+  logic       bist_check_address;
+  logic       bist_check_invert;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats_load <= 1'b0;
+      apply_load <= 1'b0;
+      slot <= 2'd0;
+      bist_check <= 1'b0;
+      bist_check_background <= '0;
+      bist_check_address <= 1'b0;
+      bist_check_invert <= 1'b0;
+    end else begin
+      stats_load <= stats_load_next;
+      apply_load <= apply_load_next;
+      slot <= slot + 2'd1;
+      bist_check <= bist_check_next;
+      bist_check_background <= bist_check_background_next;
+      bist_check_address <= bist_check_address_next;
+      bist_check_invert <= bist_check_invert_next;
+    end
+  end
+
   // one hold register per pass, served two pixels per cycle
   logic        stats_clk;
   logic        apply_clk;
@@ -124,8 +153,8 @@ module lane_port (
     end
   end
 
-  assign stats_pixels = stats_word[16*stats_pair +: 16];
-  assign apply_pixels = apply_word[16*apply_pair +: 16];
+  assign stats_pixels = stats_word[16*slot +: 16];
+  assign apply_pixels = apply_word[16*(slot - 2'd1) +: 16];
 
   // memory test compare
   always_ff @(posedge clk or negedge rst_n) begin

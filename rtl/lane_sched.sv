@@ -20,12 +20,10 @@ module lane_sched (
   output logic        ref_access_write,
   output logic [7:0]  ref_access_address,
   output logic        access_read,
-  output logic        stats_load,
+  output logic        stats_load_next,
   output logic        stats_valid,
-  output logic [1:0]  stats_pair,
-  output logic        apply_load,
+  output logic        apply_load_next,
   output logic        apply_valid,
-  output logic [1:0]  apply_pair,
   output logic        apply_half,
   output logic        apply_first,
   output logic [1:0]  underrun_found,
@@ -211,9 +209,11 @@ module lane_sched (
     endcase
   end
 
-  // read word timing at the ports
+  // read word timing at the ports. each port registers the load strobes itself, beside its hold registers
   logic [1:0] stats_reads;
   logic [1:0] apply_reads;
+  logic       stats_load;
+  logic       apply_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,8 +237,8 @@ module lane_sched (
     end
   end
 
-  assign stats_pair = slot;
-  assign apply_pair = slot - 2'd1;
+  assign stats_load_next = stats_reads[1];
+  assign apply_load_next = apply_reads[1];
 
   // datapath clock runs during a pass and until its last result has left
   logic [3:0] drain;

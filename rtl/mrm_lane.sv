@@ -101,12 +101,10 @@ module mrm_lane (
   logic       ref_access_write;
   logic [7:0] ref_access_address;
   logic       access_read;
-  logic       stats_load;
+  logic       stats_load_next;
   logic       stats_valid;
-  logic [1:0] stats_pair;
-  logic       apply_load;
+  logic       apply_load_next;
   logic       apply_valid;
-  logic [1:0] apply_pair;
   logic       apply_half;
   logic       apply_first;
   logic [1:0] underrun_found;
@@ -135,12 +133,10 @@ module mrm_lane (
     .ref_access_write(ref_access_write),
     .ref_access_address(ref_access_address),
     .access_read(access_read),
-    .stats_load(stats_load),
+    .stats_load_next(stats_load_next),
     .stats_valid(stats_valid),
-    .stats_pair(stats_pair),
-    .apply_load(apply_load),
+    .apply_load_next(apply_load_next),
     .apply_valid(apply_valid),
-    .apply_pair(apply_pair),
     .apply_half(apply_half),
     .apply_first(apply_first),
     .underrun_found(underrun_found),
@@ -150,7 +146,8 @@ module mrm_lane (
     .bist_ready(bist_ready)
   );
 
-  // memory test inputs, and their copy two cycles later for the compare
+  // memory test inputs, and the first stage of their copy two cycles later for the compare; each port holds
+  // the second stage beside its compare
   logic       bist_enable_q;
   logic       bist_mem_enable_q;
   logic       bist_write_enable_q;
@@ -159,10 +156,10 @@ module mrm_lane (
   logic [1:0] bist_background_q;
   logic       bist_invert_q;
   logic       bist_clear_q;
-  logic [1:0] bist_check;
-  logic [1:0] bist_check_address;
-  logic [1:0] bist_check_invert;
-  logic [3:0] bist_check_background;
+  logic       bist_check;
+  logic       bist_check_address;
+  logic       bist_check_invert;
+  logic [1:0] bist_check_background;
 
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -187,10 +184,10 @@ module mrm_lane (
       bist_background_q <= bist_background;
       bist_invert_q <= bist_invert;
       bist_clear_q <= bist_clear;
-      bist_check <= {bist_check[0], bist_enable_q && bist_mem_enable_q && bist_read_enable_q};
-      bist_check_address <= {bist_check_address[0], bist_address_q[0]};
-      bist_check_invert <= {bist_check_invert[0], bist_invert_q};
-      bist_check_background <= {bist_check_background[1:0], bist_background_q};
+      bist_check <= bist_enable_q && bist_mem_enable_q && bist_read_enable_q;
+      bist_check_address <= bist_address_q[0];
+      bist_check_invert <= bist_invert_q;
+      bist_check_background <= bist_background_q;
     end
   end
 
@@ -212,11 +209,9 @@ module mrm_lane (
       .access_read(access_read),
       .access_address(is_test ? test_access_address : ref_access_address),
       .write_data(is_test ? test_word : ref_words[64*(m % NREF) +: 64]),
-      .stats_load(stats_load),
-      .stats_pair(stats_pair),
+      .stats_load_next(stats_load_next),
       .stats_pixels(stats_pixels[m]),
-      .apply_load(apply_load),
-      .apply_pair(apply_pair),
+      .apply_load_next(apply_load_next),
       .apply_pixels(apply_pixels[m]),
       .bist_enable(bist_enable_q),
       .bist_mem_enable(bist_mem_enable_q),
@@ -225,10 +220,10 @@ module mrm_lane (
       .bist_address(bist_address_q),
       .bist_background(bist_background_q),
       .bist_invert(bist_invert_q),
-      .bist_check(bist_check[1]),
-      .bist_check_background(bist_check_background[3:2]),
-      .bist_check_address(bist_check_address[1]),
-      .bist_check_invert(bist_check_invert[1]),
+      .bist_check_next(bist_check),
+      .bist_check_background_next(bist_check_background),
+      .bist_check_address_next(bist_check_address),
+      .bist_check_invert_next(bist_check_invert),
       .bist_clear(bist_clear_q),
       .bist_fail(bist_fail[m])
     );

@@ -1,0 +1,56 @@
+#!/bin/bash
+# The bench against a lane whose ports read no pixels in slots 1 and 3 of the statistics pass.
+#
+# Sign-off's mutant that sets the sign bit of the index in the port's pixel select
+# (stats_word[16*slot +: 16]) reads outside the word under Verilog's rules, which gives unknown pixels in
+# every slot but 0. Its simulator, Verilator, folds such an index back into the word and reads the same
+# pixels, so no bench can catch that mutant there. This check makes the same fault in a copy of the RTL,
+# with the pixels of slots 1 and 3 forced to zero, and passes only when every run of the bench fails.
+#
+#   scripts/pixel_select_mutant.sh OUT            the check
+#   scripts/pixel_select_mutant.sh OUT --self-test  the same steps on the unchanged RTL, where the check must fail
+set -u
+out=$(realpath -m "${1:?usage: pixel_select_mutant.sh OUT [--self-test]}")
+mode=${2:-check}
+root=$(cd "$(dirname "$0")/.." && pwd)
+rm -rf "$out" && mkdir -p "$out/project" || { echo "PIXEL-SELECT FAIL: cannot make $out"; exit 1; }
+cp -r "$root/rtl" "$root/tb" "$root/tests" "$root/signoff" "$root/designs" "$root/design.json" "$root/doc" "$root/model" "$root/constraints" "$out/project/" \
+  || { echo "PIXEL-SELECT FAIL: cannot copy the sources"; exit 1; }
+line='  assign stats_pixels = stats_word[16*slot +: 16];'
+faulty="  assign stats_pixels = slot[0] ? 16'd0 : stats_word[16*slot +: 16];"
+if [ "$(grep -cxF "$line" "$out/project/rtl/lane_port.sv")" != 1 ]; then
+  echo "PIXEL-SELECT FAIL: rtl/lane_port.sv has no single line '$line'"
+  exit 1
+fi
+if [ "$mode" != --self-test ]; then
+  sed -i "s/^  assign stats_pixels = stats_word\[16\*slot +: 16\];$/$faulty/" "$out/project/rtl/lane_port.sv"
+  grep -qxF "$faulty" "$out/project/rtl/lane_port.sv" || { echo "PIXEL-SELECT FAIL: the fault was not made"; exit 1; }
+fi
+(cd "$out/project" && signoff run -v -j 4 signoff/mrm_lane.toml --only design,bench --out "$out/run") > "$out/run.log" 2>&1
+runs=$(grep -cE "^ +(pass|fail) run/test=" "$out/run.log")
+failed=$(grep -cE "^ +fail run/test=" "$out/run.log")
+cat "$out/run.log"
+if [ "$runs" -eq 0 ] || ! grep -q "^PASS  design" "$out/run.log"; then
+  echo "PIXEL-SELECT FAIL: the design check or the bench did not run; see $out/run.log"
+  exit 1
+fi
+if [ "$failed" -ne "$runs" ]; then
+  verdict="$((runs - failed)) of $runs runs pass"
+else
+  verdict=""
+fi
+if [ "$mode" = --self-test ]; then
+  if [ -z "$verdict" ]; then
+    echo "PIXEL-SELECT FAIL: self-test: every run fails on the unchanged RTL"
+    exit 1
+  fi
+  echo "self-test: on the unchanged RTL the check fails ($verdict)"
+  echo "PIXEL-SELECT PASS"
+  exit 0
+fi
+if [ -n "$verdict" ]; then
+  echo "PIXEL-SELECT FAIL: $verdict with the pixels of slots 1 and 3 forced to zero"
+  exit 1
+fi
+echo "all $runs runs of the bench fail with the pixels of slots 1 and 3 forced to zero"
+echo "PIXEL-SELECT PASS"
