@@ -1386,7 +1386,7 @@ with it in the run records.
        reference word registers; run record route-2: each reference's
        registers now sit in its port's channel
 
-   * - this change
+   * - 19d0d90
      - each ``lane_port`` registers its own copies of the lane's statistics
        and apply load strobes, of the slot count that selects its pixels, and
        of the last stage of the BIST compare inputs, from the lane's signals
