@@ -337,4 +337,7 @@ Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 `signoff-1 <signoff-1.rst>`_ (sign-off of lane-11), `route-2 <route-2.rst>`_
 (lane-13 to lane-15 and top-9), `signoff-2 <signoff-2.rst>`_ (the first
 whole ``make signoff``, lane-16 and top-10) and `signoff-3 <signoff-3.rst>`_
-(the first complete ``make signoff``, lane-18 and top-11).
+(the first complete ``make signoff``, lane-18 and top-11), and
+`closure-1 <closure-1.rst>`_ (lane-19 to lane-23 and top-12 to top-15:
+correlation with sign-off's extraction, electrical limits, the ports' own
+registers).

@@ -1,0 +1,107 @@
+=======================================================
+closure-1: correlation, electrical limits, port registers
+=======================================================
+
+Experiments after run signoff-3 (lane-19 to lane-23, top-12 to top-15), each
+from a saved stage database of the runs before it, at four to six threads,
+judged at global route and, for the lane, after detailed routing and
+extraction. Slack is the flow's own report (``flow/final.tcl``), at the slow
+corner for setup and the fast corner for hold; sign-off's figure of the same
+layout has been 0.3 to 0.5 ns worse at the lane (run signoff-3 against its
+flow report), so these figures are estimates of sign-off's.
+
+What sign-off's extraction showed
+---------------------------------
+
+Sign-off extracts once with the kit's nominal rules and scales the capacitance
+to 1.12 times at the slow corner and 0.88 times at the fast one (its SPEF
+units). The flow's estimates used the nominal values at both corners. Measured
+on 1,475 nets of the lane of run signoff-2, the global-route estimate of wire
+capacitance was 0.51 times the extraction on nets under 5 fF and 1.17 times on
+nets over 20 fF. The short nets of a compact clock subtree therefore read slow
+and the long nets of the ungated register tree fast: at the slow corner the
+datapath registers' clock arrives 0.30 ns earlier after extraction than at
+global route, and the ports' ungated registers no earlier.
+
+The flow's lane views were written after an extraction that OpenROAD does not
+annotate into the timer, so they carried no wire delay at all.
+
+Changes and what each gave
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Change, from the run before
+     - After global route
+     - After extraction
+   * - lane-19
+     - estimates and the final SPEF at 1.12 and 0.88 times the capacitance at
+       slow and fast; views read the final SPEF; setup margin 0.3 ns, hold
+       margin 0.08 ns; repair to 300 fF and 30% under the slew and load
+       limits; clock wires split at 300 um
+     - overflow 4, setup +0.336, hold -0.040
+     - setup -0.984, hold +0.041; no router marker, no antenna net
+   * - lane-20
+     - clock wires no longer split: at 300 um the split spread the ungated
+       registers' clock arrival over 0.85 ns at the tree (0.30 ns before)
+     - overflow 4, setup +0.239, hold +0.006
+     - setup -1.066 (the shared BIST compare), hold +0.007; clean
+   * - lane-21
+     - each port's own registers (RTL change in the specification's freeze
+       table) kept apart by synthesis
+     - overflow 2, setup +0.304, hold -0.109
+     - setup -0.461 (a port's pixel select on a weak gate and a long wire),
+       hold -0.034; 2 router markers and 2 antenna nets after the diode round
+   * - lane-22
+     - flow limit of 1.25 ns on data slew
+     - overflow 2, setup +0.274, hold +0.042
+     - setup -0.210 (the same select, the slot register clocked 0.76 ns after
+       the median's register), hold -0.031; 2 router markers after the diode
+       round, no antenna net
+   * - lane-23
+     - Metal4 blocked over the 40 um strip of each SRAM along its pin edge,
+       where the shorts with the supply pins appear
+     - overflow 32
+     - stopped: 134 router markers after five iterations, not converging
+
+The router's shorts after the diode round lie on Metal4 inside a supply pin of
+macro 4, at its pin edge. Routing the same database again, and routing again
+after removing the shorted net's wires, left the same two markers. A lane
+whose diodes come from ``repair_antennas`` after global routing, before the
+detailed route, went through two rounds of the incremental global router in 15
+minutes without finishing and was stopped.
+
+At the top, the lane-21 views and every flow change above overflowed the
+global route by 1,685 (top-12, limit 1,000; signoff-3 had 104). The first
+global route, before any repair, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top settings
+     - First global route overflow
+   * - top-11 (signoff-3)
+     - as in d82ecd4
+     - 49
+   * - top-13
+     - 300 fF and 50% under the electrical limits, hold margin 0.08 ns, clock
+       wires split at 500 um, setup margin 0.2 ns
+     - 898
+   * - top-14
+     - as top-13 without the 300 fF and the electrical margin
+     - 201
+   * - top-15
+     - as top-14 with the hold margin of d82ecd4 (0.03 ns) and no split
+     - 200
+
+The 300 fF limit and the 50% electrical margin at the top account for most of
+the rise (898 against 201): they buffer the long nets between the lanes in the
+39.84 um and 37.8 um channels. The top therefore keeps the libraries' limits
+and the hold margin of d82ecd4, with the setup margin of 0.2 ns and the
+corner-scaled estimates; that is the flow of the next whole run (signoff-4).
+Top-13 and top-15 were stopped in their global route once the release run
+started; top-14 ran on beside it.
