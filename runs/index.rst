@@ -330,6 +330,105 @@ area after placement, and utilization counts cells and macros over the core.
      - no router markers; DRC marks only the kit's SRAMs
      - 494,096 (82.1%, lanes as macros)
      - signoff-3
+   * - lane-19
+     - mrm_lane
+     - d82ecd4 with corner-scaled estimates, margins, electrical limits, clock wires split at 300 um
+     - final, 4 threads
+     - -0.984 (flow, slow x1.12)
+     - -21.066
+     - +0.041
+     - 4
+     - no router marker, no antenna net
+     - 323,542 (54.8%)
+     - closure-1
+   * - lane-20
+     - mrm_lane
+     - as lane-19 without the split
+     - final, views, 6 threads
+     - -1.066 (flow)
+     - -7.019
+     - +0.007
+     - 4
+     - no router marker, no antenna net
+     - 320,213 (54.6%)
+     - closure-1
+   * - lane-21
+     - mrm_lane
+     - as lane-20 with the ports' own registers (19d0d90)
+     - final, views, 4 threads
+     - -0.461 (flow)
+     - -7.951
+     - -0.034
+     - 2
+     - 2 router markers, 2 antenna nets
+     - 327,815 (54.7%)
+     - closure-1
+   * - lane-22
+     - mrm_lane
+     - as lane-21 with the 1.25 ns slew limit
+     - final, 4 threads
+     - -0.210 (flow)
+     - -0.772
+     - -0.031
+     - 2
+     - 2 router markers
+     - 330,502 (54.9%)
+     - closure-1
+   * - lane-23
+     - mrm_lane
+     - as lane-22 with Metal4 blocked along the SRAMs' pin edges
+     - detailed route, stopped
+     - +0.233 (global route)
+     - 0
+     - +0.005 (global route)
+     - 32
+     - 134 markers after 5 iterations
+     - 330,502 (54.9%)
+     - closure-1
+   * - top-12
+     - mrm_top
+     - lane-21 views, every lane setting at the top too
+     - global route, failed
+     - -0.054 (tree)
+     - -0.092
+     - +0.074 (tree)
+     - 1,685
+     - not routed
+     - 525,300 (82.5%, lanes as macros)
+     - closure-1
+   * - top-13
+     - mrm_top
+     - as top-12 without the 1.25 ns slew limit
+     - global route, stopped
+     - -0.083 (tree)
+     - -0.092
+     - +0.076 (tree)
+     - 898 (first pass)
+     - not routed
+     - see closure-1
+     - closure-1
+   * - top-14
+     - mrm_top
+     - as top-13 without the 300 fF limit and electrical margin
+     - global route
+     - -0.016 (tree)
+     - -0.035
+     - +0.075 (tree)
+     - 201 (first pass)
+     - not routed
+     - see closure-1
+     - closure-1
+   * - top-15
+     - mrm_top
+     - as top-14 with hold margin 0.03 ns and no clock wire split
+     - global route, stopped
+     - see closure-1
+     - not reached
+     - not reached
+     - 200 (first pass)
+     - not routed
+     - see closure-1
+     - closure-1
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
