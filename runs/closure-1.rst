@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 closure-1: correlation, electrical limits, port registers
-=======================================================
+=========================================================
 
 Experiments after run signoff-3 (lane-19 to lane-23, top-12 to top-15), each
 from a saved stage database of the runs before it, at four to six threads,
