@@ -67,6 +67,14 @@ Changes and what each gave
      - overflow 32
      - stopped: 134 router markers after five iterations, not converging
 
+One more lane run (lane-24) went beside the release run: lane-22 with the tree
+built and estimated with clock wires of 1.1 ohm and 0.21 fF a micron (Metal3
+and Metal4 with their coupling) instead of the platform's 2.49 ohm and 0.145 fF.
+Its flow report read setup -0.126 ns and hold -0.050 ns, with 2 router markers
+and 3 antenna nets after the diode round, and the slot register still clocked
+0.84 ns after the median's register. The skew did not change, so the setting was
+not kept.
+
 The router's shorts after the diode round lie on Metal4 inside a supply pin of
 macro 4, at its pin edge. Routing the same database again, and routing again
 after removing the shorted net's wires, left the same two markers. A lane

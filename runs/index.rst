@@ -385,6 +385,17 @@ area after placement, and utilization counts cells and macros over the core.
      - 134 markers after 5 iterations
      - 330,502 (54.9%)
      - closure-1
+   * - lane-24
+     - mrm_lane
+     - as lane-22 with the tree built on extraction-like clock wires
+     - final, 4 threads
+     - -0.126 (flow)
+     - -0.464
+     - -0.050
+     - 2
+     - 2 router markers, 3 antenna nets
+     - 331,319 (54.9%)
+     - closure-1
    * - top-12
      - mrm_top
      - lane-21 views, every lane setting at the top too
@@ -437,6 +448,6 @@ Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (lane-13 to lane-15 and top-9), `signoff-2 <signoff-2.rst>`_ (the first
 whole ``make signoff``, lane-16 and top-10) and `signoff-3 <signoff-3.rst>`_
 (the first complete ``make signoff``, lane-18 and top-11), and
-`closure-1 <closure-1.rst>`_ (lane-19 to lane-23 and top-12 to top-15:
+`closure-1 <closure-1.rst>`_ (lane-19 to lane-24 and top-12 to top-15:
 correlation with sign-off's extraction, electrical limits, the ports' own
 registers).
