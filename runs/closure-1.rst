@@ -106,6 +106,47 @@ global route, before any repair, read:
      - as top-14 with the hold margin of d82ecd4 (0.03 ns) and no split
      - 200
 
+The whole run of commit 0aea3e1 (``make signoff`` on a clean clone at eight
+threads, started as signoff-4) placed the lane differently from lane-21 and
+lane-22, which were placed at four threads, and its global route overflowed
+by 31 at the east mouth of channel C (x 763 to 777 um, y 0 to 79 um), where
+the south control pins along the stack's south edge enter the channel. Its
+detailed route stayed near 165 markers through fourteen iterations. Two lane
+runs from the same netlist went beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Change, from lane-25 (the whole run's lane)
+     - After global route
+     - After extraction
+   * - lane-26
+     - placement density 0.55 instead of 0.60 (eight threads)
+     - overflow 86
+     - not routed
+   * - lane-27
+     - the south control pins moved from under the stack to the south edge
+       east of it, beside the data pins (seven threads)
+     - overflow 0, setup +0.262
+     - setup +0.041, hold -0.052; 5 router markers (Metal4 shorts with VSS
+       at macro 4's pin edge again), 1 antenna net
+
+Moving the control pins east takes the congestion out of channel C. It changes
+the lane's pins at the top, so it waits for a whole run of both levels before
+it enters the flow.
+
+A last top run (top-16) took the settings of top-15 with the 300 fF limit
+alone, without the electrical margin: first global route 322, final 349, and
+setup -1.925 ns at global route. Its worst path starts at ``band_done``, whose
+net is 1.1 mm long (607 fF of wire, 3.8 ns of slew) because the scan chain
+runs from that register in the south strip to
+``u_fit_solver.lane_last_sums[72]`` in the channel between the lane rows; the
+same path read -1.491 ns in top-14. The repair after global routing leaves
+such nets over 300 fF. Scan connections that long need a buffer of their own
+or a chain order that stays within a strip.
+
 The 300 fF limit and the 50% electrical margin at the top account for most of
 the rise (898 against 201): they buffer the long nets between the lanes in the
 39.84 um and 37.8 um channels. The top therefore keeps the libraries' limits

@@ -441,6 +441,51 @@ area after placement, and utilization counts cells and macros over the core.
      - see closure-1
      - closure-1
 
+   * - top-16
+     - mrm_top
+     - as top-15 with the 300 fF limit alone
+     - global route
+     - -1.925 (global route)
+     - -36.338
+     - +0.003 (global route)
+     - 349
+     - not routed
+     - see closure-1
+     - closure-1
+   * - lane-25
+     - mrm_lane
+     - 0aea3e1, release run of ``make signoff`` (signoff-4)
+     - detailed route
+     - +0.303 (global route)
+     - 0
+     - -0.005 (global route)
+     - 31
+     - near 165 markers after 14 iterations
+     - 331,449 (54.9%)
+     - closure-1
+   * - lane-26
+     - mrm_lane
+     - as lane-25 with placement density 0.55
+     - global route
+     - +0.295 (global route)
+     - 0
+     - -0.177 (global route)
+     - 86
+     - not routed
+     - see closure-1
+     - closure-1
+   * - lane-27
+     - mrm_lane
+     - as lane-25 with the south control pins east of the stack
+     - final, 7 threads
+     - +0.041 (flow)
+     - 0
+     - -0.052
+     - 0
+     - 5 router markers, 1 antenna net
+     - see closure-1
+     - closure-1
+
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
 `route-1 <route-1.rst>`_ (lane-6 to lane-12, top-7 and top-8),
@@ -448,6 +493,6 @@ Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (lane-13 to lane-15 and top-9), `signoff-2 <signoff-2.rst>`_ (the first
 whole ``make signoff``, lane-16 and top-10) and `signoff-3 <signoff-3.rst>`_
 (the first complete ``make signoff``, lane-18 and top-11), and
-`closure-1 <closure-1.rst>`_ (lane-19 to lane-24 and top-12 to top-15:
+`closure-1 <closure-1.rst>`_ (lane-19 to lane-27 and top-12 to top-16:
 correlation with sign-off's extraction, electrical limits, the ports' own
 registers).
