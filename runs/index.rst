@@ -440,7 +440,6 @@ area after placement, and utilization counts cells and macros over the core.
      - not routed
      - see closure-1
      - closure-1
-
    * - top-16
      - mrm_top
      - as top-15 with the 300 fF limit alone
