@@ -26,6 +26,15 @@ the top's own shapes). Every miss is listed in `signoff/pending` with its
 figure, and the project's checks add an idle power of 37.9% of full load
 against 15%.
 
+After that run the flow's estimates were brought to sign-off's corner
+scaling, the lane got stricter electrical limits, and each lane port got its
+own registers where one register had served all five (run record closure-1).
+The lane's flow report went from -1.07 to -0.21 ns, with a few router shorts
+left at one macro's supply pins. These commits have no whole run yet: one
+started at eight threads placed the lane with an overflow of 31 at channel C's
+east mouth, and its route did not converge, so the figures below are still
+those of signoff-3.
+
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. At 53% utilization the lane's die is 1,484.64 x 990.36 um
 (1.470 mm2) and the top's 3,349.92 x 2,392.74 um (8.016 mm2). Later RTL
