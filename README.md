@@ -32,7 +32,8 @@ own registers where one register had served all five (run record closure-1).
 The lane's flow report went from -1.07 to -0.21 ns, with a few router shorts
 left at one macro's supply pins. These commits have no whole run yet: one
 started at eight threads placed the lane with an overflow of 31 at channel C's
-east mouth, and its route did not converge, so the figures below are still
+east mouth, and its route stayed between 140 and 167 markers through fifteen
+iterations, so the figures below are still
 those of signoff-3.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
