@@ -1402,8 +1402,11 @@ with it in the run records.
 The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to
 1,484.64 x 990.36 um (1.470 mm2) and the top to 3,349.92 x 2,392.74 um
-(8.016 mm2), both still at 1.50:1 and 1.40:1 (run signoff-2). The table below
-gives the outlines at the freeze.
+(8.016 mm2), both still at 1.50:1 and 1.40:1 (run signoff-2). The second
+change, with the ports' registers kept apart in synthesis, adds 4,737 um2
+(224,579 um2), and the lane's floorplan of commit 0aea3e1 is 1,490.88 x 994.14
+um (1.482 mm2, 1.50:1; run lane-25). The table below gives the outlines at the
+freeze.
 
 At 53% utilization (standard cells and macros over the core, 35% allowed for
 scan, the clock tree and repair) the outlines are:
