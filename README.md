@@ -37,8 +37,9 @@ iterations, so the figures below are still
 those of signoff-3.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
-the specification. At 53% utilization the lane's die is 1,484.64 x 990.36 um
-(1.470 mm2) and the top's 3,349.92 x 2,392.74 um (8.016 mm2). Later RTL
+the specification. At 53% utilization the lane's die was 1,484.64 x 990.36 um
+(1.470 mm2) and the top's 3,349.92 x 2,392.74 um (8.016 mm2) in signoff-3; with
+the ports' own registers the lane is 1,490.88 x 994.14 um (1.482 mm2). Later RTL
 changes need a reason from a report, a review finding or a failing test.
 
 ## Targets and results
