@@ -1009,8 +1009,11 @@ there, while its write data arrives from the west edge within the channel.
      - 180
 
 The residual, fit link, configuration, status, BIST and scan pins and the clock
-pin are on the south edge, with the residual and fit link pins east of the
-stack. Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so
+pin are on the south edge, all east of the stack: the clock, reset and control
+pins in the half next to the stack and the residual and fit link pins in the
+other half. Under the stack the control pins entered channel C and overflowed
+its east mouth (run lane-25); east of it the lane routes with no overflow
+(run lane-28). Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so
 traffic between channels runs east of the stack, and only Metal5 crosses the
 macros. OpenROAD's global router takes the whole outline of a block master as
 blocked on every layer, Metal5 included, so the flow routes the macros as core

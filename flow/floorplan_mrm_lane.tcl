@@ -174,5 +174,9 @@ foreach group [$block getGroups] {
     [expr {$area / $dbu / $dbu}] [expr {[$box getDX] * double([$box getDY]) / $dbu / $dbu}]]
 }
 
-dict set pin_regions south_control [list $core_left $stack_right]
-dict set pin_regions south_data [list $stack_right $core_right]
+# the south pins lie east of the stack, the controls beside it and the data further east. under the stack
+# the controls entered channel C and overflowed its east mouth (31 at global route, run lane-25); east of
+# it the same netlist routed with overflow 0 (run lane-28)
+set pin_split [expr {($stack_right + $core_right) / 2.0}]
+dict set pin_regions south_control [list $stack_right $pin_split]
+dict set pin_regions south_data [list $pin_split $core_right]

@@ -133,9 +133,33 @@ runs from the same netlist went beside it:
      - setup +0.041, hold -0.052; 5 router markers (Metal4 shorts with VSS
        at macro 4's pin edge again), 1 antenna net
 
-Moving the control pins east takes the congestion out of channel C. It changes
-the lane's pins at the top, so it waits for a whole run of both levels before
-it enters the flow.
+The whole run was stopped by hand after its lane's route had spent 26 minutes
+on its fifteenth iteration. Two more lane runs from the same netlist followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Change, from lane-25
+     - After global route
+     - After extraction
+   * - lane-28
+     - the pins of lane-27, at eight threads
+     - overflow 0, setup +0.262
+     - setup +0.041, hold -0.052; the same 5 router markers and 1 antenna
+       net as lane-27
+   * - lane-29
+     - the pins of lane-25 without the lane's flow limits (300 fF, 1.25 ns,
+       30% margin), at seven threads
+     - overflow 3, hold -0.014
+     - not routed
+
+Lane-28 gives lane-27's result to the digit at eight threads instead of seven.
+Lane-29 points at the 1.25 ns slew limit and its buffers as what crowded
+channel C with the control pins under the stack. The pins of lane-27 are now
+the flow's (``flow/floorplan_mrm_lane.tcl``); the top has not yet run with
+them.
 
 A last top run (top-16) took the settings of top-15 with the 300 fF limit
 alone, without the electrical margin: first global route 322, final 349, and

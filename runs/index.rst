@@ -484,6 +484,28 @@ area after placement, and utilization counts cells and macros over the core.
      - 5 router markers, 1 antenna net
      - see closure-1
      - closure-1
+   * - lane-28
+     - mrm_lane
+     - as lane-27 at eight threads; the flow after this run
+     - final, 8 threads
+     - +0.041 (flow)
+     - 0
+     - -0.052
+     - 0
+     - 5 router markers, 1 antenna net
+     - see closure-1
+     - closure-1
+   * - lane-29
+     - mrm_lane
+     - as lane-25 without the lane's flow limits
+     - global route, 7 threads
+     - +0.233 (global route)
+     - 0
+     - -0.014 (global route)
+     - 3
+     - not routed
+     - see closure-1
+     - closure-1
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -492,6 +514,6 @@ Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (lane-13 to lane-15 and top-9), `signoff-2 <signoff-2.rst>`_ (the first
 whole ``make signoff``, lane-16 and top-10) and `signoff-3 <signoff-3.rst>`_
 (the first complete ``make signoff``, lane-18 and top-11), and
-`closure-1 <closure-1.rst>`_ (lane-19 to lane-27 and top-12 to top-16:
+`closure-1 <closure-1.rst>`_ (lane-19 to lane-29 and top-12 to top-16:
 correlation with sign-off's extraction, electrical limits, the ports' own
 registers).

@@ -33,8 +33,10 @@ The lane's flow report went from -1.07 to -0.21 ns, with a few router shorts
 left at one macro's supply pins. These commits have no whole run yet: one
 started at eight threads placed the lane with an overflow of 31 at channel C's
 east mouth, and its route stayed between 140 and 167 markers through fifteen
-iterations, so the figures below are still
-those of signoff-3.
+iterations before it was stopped. The lane's south control pins now lie east
+of the stack, where the same netlist routes with no overflow, 5 router
+markers and a flow setup slack of +0.041 ns (run lane-28); the top has not run
+with them yet. The figures below are still those of signoff-3.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. At 53% utilization the lane's die was 1,484.64 x 990.36 um
