@@ -1401,6 +1401,14 @@ with it in the run records.
        compare and the pixel select next, and 463.7 fF with 2.99 ns of slew on
        the statistics load strobe; run record closure-1: with the ports'
        registers kept apart in synthesis, setup -0.461 ns (lane-21)
+   * - this change
+     - the apply pass's pixel select in ``lane_port`` takes its pair from a
+       two-bit copy of the slot minus one, as the lane's own ``apply_pair``
+       did, instead of from the slot minus one inside the index
+     - sign-off's gate-level runs of lane-28: every fourth residual word was
+       wrong. Inside the index the subtraction is 32 bits wide, so slot 0
+       gave an index below the word, which Verilator folds back into the
+       word (the RTL bench passed) and synthesis does not
 
 The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to

@@ -106,8 +106,8 @@ check-offgrid-shapes-self-test:
 check-offgrid-shapes:
 	$(PYTHON_EXE) scripts/offgrid_shapes.py --gds $(BUILD)/mrm_top/final.gds --top mrm_top
 
-# the bench against the fault that sign-off's mutant of the ports' pixel select makes under Verilog's rules,
-# which its simulator does not show (about 2 minutes each)
+# the bench against the fault that an index outside the word makes in the ports' pixel select under
+# Verilog's rules, which sign-off's simulator does not show (about 2 minutes each)
 check-pixel-select-self-test:
 	scripts/pixel_select_mutant.sh $(CHECKS_OUT)/pixel_select_self_test --self-test
 check-pixel-select:

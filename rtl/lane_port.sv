@@ -153,8 +153,12 @@ module lane_port (
     end
   end
 
+  // the apply pass reads the pair one slot behind, wrapping within the two bits of the slot
+  logic [1:0] apply_slot;
+
+  assign apply_slot = slot - 2'd1;
   assign stats_pixels = stats_word[16*slot +: 16];
-  assign apply_pixels = apply_word[16*(slot - 2'd1) +: 16];
+  assign apply_pixels = apply_word[16*apply_slot +: 16];
 
   // memory test compare
   always_ff @(posedge clk or negedge rst_n) begin

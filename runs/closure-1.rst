@@ -161,6 +161,21 @@ channel C with the control pins under the stack. The pins of lane-27 are now
 the flow's (``flow/floorplan_mrm_lane.tcl``); the top has not yet run with
 them.
 
+Sign-off of lane-28 (``signoff run`` on its layout) found the lane's
+electrical check clean for the first time, hold -0.052 ns at fast, two clock
+pins at 216.7 ps of slew at typical, and its gate-level runs failing on every
+fourth residual word. The cause was in the RTL change of 19d0d90: the apply
+pass's pixel select computed the slot minus one inside the part-select index,
+at 32 bits, so slot 0 gave an index below the word. Verilator, the RTL
+bench's simulator, folds such an index back into the word and read the right
+pixels; synthesis does not. The fix gives the subtraction its own two bits, as
+the lane's ``apply_pair`` had. With it the synthesized netlist passes all
+twelve gate-level runs, the bench and coverage pass, and the lane's mutant
+draw passes again (26 of 30; the survivor of the statistics pixel select that
+the first change drew is no longer drawn). The layouts of lane-21 to lane-28
+and of the stopped whole run carry the faulty select; their timing stands as
+measured, since the fix is one two-bit subtraction.
+
 A last top run (top-16) took the settings of top-15 with the 300 fF limit
 alone, without the electrical margin: first global route 322, final 349, and
 setup -1.925 ns at global route. Its worst path starts at ``band_done``, whose

@@ -1,11 +1,11 @@
 #!/bin/bash
 # The bench against a lane whose ports read no pixels in slots 1 and 3 of the statistics pass.
 #
-# Sign-off's mutant that sets the sign bit of the index in the port's pixel select
-# (stats_word[16*slot +: 16]) reads outside the word under Verilog's rules, which gives unknown pixels in
-# every slot but 0. Its simulator, Verilator, folds such an index back into the word and reads the same
-# pixels, so no bench can catch that mutant there. This check makes the same fault in a copy of the RTL,
-# with the pixels of slots 1 and 3 forced to zero, and passes only when every run of the bench fails.
+# An index that leaves the word in a port's pixel select (stats_word[16*slot +: 16]) gives unknown pixels
+# under Verilog's rules, but Verilator, the simulator of sign-off's bench and mutant runs, folds such an
+# index back into the word and reads the same pixels (tests/cases/checks/index_sign.sv), so a sign-off
+# mutant of that index cannot be caught there. This check makes the fault in a copy of the RTL, with the
+# pixels of slots 1 and 3 forced to zero, and passes only when every run of the bench fails.
 #
 #   scripts/pixel_select_mutant.sh OUT            the check
 #   scripts/pixel_select_mutant.sh OUT --self-test  the same steps on the unchanged RTL, where the check must fail

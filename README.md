@@ -89,11 +89,13 @@ used), which judges the design at each level from `signoff/mrm_lane.toml` and
 `signoff/mrm_top.toml`. Only its SIGNOFF PASS counts as signed off. Where the
 command cannot serve this design, the item's row in `signoff/pending` starts
 with `tool:` and one of the project's checks stands in: the top's DRC reads
-the kit's SRAM layout inside the lane's GDS and marks its off-grid pin shapes
-(`scripts/offgrid_shapes.py` checks every other shape of the top), and one
-mutant of the lane's pixel select reads the same pixels in the command's
-simulator (`scripts/pixel_select_mutant.sh` shows that the bench catches the
-fault itself). The flow
+the kit's SRAM layout inside the lane's GDS and marks its off-grid pin shapes,
+and `scripts/offgrid_shapes.py` checks every other shape of the top. The
+command's RTL simulator, Verilator, folds an out-of-range part-select index
+back into the word (`tests/cases/checks/index_sign.sv`), so an index that
+leaves the word shows only in the gate-level runs;
+`scripts/pixel_select_mutant.sh` shows that the bench reads the ports' pixel
+selects. The flow
 uses Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout and Python 3 with numpy and pytest, and the IHP SG13G2 kit with the
 OpenROAD-flow-scripts platform files where they are installed
