@@ -1401,7 +1401,7 @@ with it in the run records.
        compare and the pixel select next, and 463.7 fF with 2.99 ns of slew on
        the statistics load strobe; run record closure-1: with the ports'
        registers kept apart in synthesis, setup -0.461 ns (lane-21)
-   * - this change
+   * - 78d72b7
      - the apply pass's pixel select in ``lane_port`` takes its pair from a
        two-bit copy of the slot minus one, as the lane's own ``apply_pair``
        did, instead of from the slot minus one inside the index
