@@ -161,10 +161,14 @@ channel C with the control pins under the stack. The pins of lane-27 are now
 the flow's (``flow/floorplan_mrm_lane.tcl``); the top has not yet run with
 them.
 
-Sign-off of lane-28 (``signoff run`` on its layout) found the lane's
-electrical check clean for the first time, hold -0.052 ns at fast, two clock
-pins at 216.7 ps of slew at typical, and its gate-level runs failing on every
-fourth residual word. The cause was in the RTL change of 19d0d90: the apply
+Sign-off of lane-28 (``signoff run`` on its layout, signoff 1.6d) met setup
+for the first time, at +0.041 ns at the slow corner, as the flow's report had
+read. Its electrical check was clean (only the stale pending row failed) and
+DRC passed. Open: hold -0.052 ns at fast (read registers to hold registers in
+port 1) and -0.041 ns at slow (write data to a macro), two clock pins at 216.7
+ps of slew at typical, 5 router markers with 2 LVS shorts at macro 4's pin
+edge, and one antenna net. Its gate-level runs failed on every fourth residual
+word, and with them the power and IR checks, which run on the workload. The cause was in the RTL change of 19d0d90: the apply
 pass's pixel select computed the slot minus one inside the part-select index,
 at 32 bits, so slot 0 gave an index below the word. Verilator, the RTL
 bench's simulator, folds such an index back into the word and read the right

@@ -34,9 +34,10 @@ left at one macro's supply pins. These commits have no whole run yet: one
 started at eight threads placed the lane with an overflow of 31 at channel C's
 east mouth, and its route stayed between 140 and 167 markers through fifteen
 iterations before it was stopped. The lane's south control pins now lie east
-of the stack, where the same netlist routes with no overflow, 5 router
-markers and a flow setup slack of +0.041 ns (run lane-28); the top has not run
-with them yet. The figures below are still those of signoff-3.
+of the stack, where the same netlist routes with no overflow and 5 router
+markers, and sign-off of that lane (run lane-28) met setup at +0.041 ns; its
+gate-level runs then found an index fault in the new pixel select, now fixed.
+The top has not run with these changes yet. The figures below are still those of signoff-3.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. At 53% utilization the lane's die was 1,484.64 x 990.36 um
