@@ -194,6 +194,7 @@ The 300 fF limit and the 50% electrical margin at the top account for most of
 the rise (898 against 201): they buffer the long nets between the lanes in the
 39.84 um and 37.8 um channels. The top therefore keeps the libraries' limits
 and the hold margin of d82ecd4, with the setup margin of 0.2 ns and the
-corner-scaled estimates; that is the flow of the next whole run (signoff-4).
+corner-scaled estimates; that is the flow of the whole run started as signoff-4
+and stopped (above).
 Top-13 and top-15 were stopped in their global route once the release run
 started; top-14 ran on beside it.
