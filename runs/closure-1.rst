@@ -180,6 +180,15 @@ the first change drew is no longer drawn). The layouts of lane-21 to lane-28
 and of the stopped whole run carry the faulty select; their timing stands as
 measured, since the fix is one two-bit subtraction.
 
+The top then ran with lane-28's views and the flow of this record's last
+commit (top-17, eight threads): after the tree setup +0.148 ns and hold
++0.022 ns (2,014 tree buffers, 1,296 hold buffers); after global route
+overflow 326, setup -0.408 ns and hold -0.194 ns at fast. Its worst setup path
+is the input ``scan_in[15]`` driving 495 fF through one buffer to
+``u_lane3/scan_in[3]``; its clock arrives 6.8 ns after the port, against 4.4 ns
+in signoff-3, because the tree now allows for lane views that carry their
+wires.
+
 A last top run (top-16) took the settings of top-15 with the 300 fF limit
 alone, without the electrical margin: first global route 322, final 349, and
 setup -1.925 ns at global route. Its worst path starts at ``band_done``, whose

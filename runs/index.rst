@@ -484,6 +484,17 @@ area after placement, and utilization counts cells and macros over the core.
      - 5 router markers, 1 antenna net
      - see closure-1
      - closure-1
+   * - top-17
+     - mrm_top
+     - lane-28's views and the flow of 4395352
+     - global route (route left running)
+     - -0.408 (global route)
+     - -1.004
+     - -0.194 (global route)
+     - 326
+     - not routed when recorded
+     - see closure-1
+     - closure-1
    * - lane-28
      - mrm_lane
      - as lane-27 at eight threads; the flow after this run
@@ -514,6 +525,6 @@ Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (lane-13 to lane-15 and top-9), `signoff-2 <signoff-2.rst>`_ (the first
 whole ``make signoff``, lane-16 and top-10) and `signoff-3 <signoff-3.rst>`_
 (the first complete ``make signoff``, lane-18 and top-11), and
-`closure-1 <closure-1.rst>`_ (lane-19 to lane-29 and top-12 to top-16:
+`closure-1 <closure-1.rst>`_ (lane-19 to lane-29 and top-12 to top-17:
 correlation with sign-off's extraction, electrical limits, the ports' own
 registers).
