@@ -180,8 +180,8 @@ the first change drew is no longer drawn). The layouts of lane-21 to lane-28
 and of the stopped whole run carry the faulty select; their timing stands as
 measured, since the fix is one two-bit subtraction.
 
-The top then ran with lane-28's views and the flow of this record's last
-commit (top-17, eight threads): after the tree setup +0.148 ns and hold
+The top then ran with lane-28's views and the flow of commit f6f77b8
+(top-17, eight threads): after the tree setup +0.148 ns and hold
 +0.022 ns (2,014 tree buffers, 1,296 hold buffers); after global route
 overflow 326, setup -0.408 ns and hold -0.194 ns at fast. Its worst setup path
 is the input ``scan_in[15]`` driving 495 fF through one buffer to

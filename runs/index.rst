@@ -486,7 +486,7 @@ area after placement, and utilization counts cells and macros over the core.
      - closure-1
    * - top-17
      - mrm_top
-     - lane-28's views and the flow of 4395352
+     - lane-28's views and the flow of f6f77b8
      - global route (route left running)
      - -0.408 (global route)
      - -1.004
