@@ -187,7 +187,9 @@ overflow 326, setup -0.408 ns and hold -0.194 ns at fast. Its worst setup path
 is the input ``scan_in[15]`` driving 495 fF through one buffer to
 ``u_lane3/scan_in[3]``; its clock arrives 6.8 ns after the port, against 4.4 ns
 in signoff-3, because the tree now allows for lane views that carry their
-wires.
+wires. Its first detailed route was down to 1 marker after 16 iterations, 31
+minutes in, when this record was written; the diode round and the extraction
+had not run.
 
 A last top run (top-16) took the settings of top-15 with the 300 fF limit
 alone, without the electrical margin: first global route 322, final 349, and

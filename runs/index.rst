@@ -487,12 +487,12 @@ area after placement, and utilization counts cells and macros over the core.
    * - top-17
      - mrm_top
      - lane-28's views and the flow of f6f77b8
-     - global route (route left running)
+     - detailed route, still running when recorded
      - -0.408 (global route)
      - -1.004
      - -0.194 (global route)
      - 326
-     - not routed when recorded
+     - 1 router marker after 16 iterations, before the diode round
      - see closure-1
      - closure-1
    * - lane-28
