@@ -76,9 +76,9 @@ $(BUILD)/%/stamps/place: $(BUILD)/%/gpl.odb FORCE
 $(BUILD)/%/stamps/views: $(BUILD)/%/final.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/views.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/cts.tcl $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/cts.tcl flow/clock_balance.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/grt.tcl $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/grt.tcl flow/clock_balance.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/route.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE

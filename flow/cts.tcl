@@ -36,7 +36,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # delay lines and trunk
 if {[info exists clock_trunk_buffer]} {
   proc add_buffer {prefix cell net x y} {
-    set name ${prefix}_[dict incr ::clock_cells $prefix]
+    dict incr ::clock_cells $prefix
+    set name ${prefix}_[dict get $::clock_cells $prefix]
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
@@ -106,14 +107,11 @@ if {[info exists clock_trunk_buffer]} {
   set channel_y [expr {($south_edge + $north_edge) / 2}]
   set centre_y [expr {([tcl::mathfunc::min {*}[dict keys $rows]] + [tcl::mathfunc::max {*}[dict keys $rows]]) / 2}]
 
-  # lane line beside the port, then the trunk along the horizontal channel to an H centred in the vertical
-  # channel. the H's arms run in the horizontal channel to the north lanes' pins and in the south strip to the
-  # south lanes' pins, so that the four paths have the same buffers and lengths within 90 um
-  set net $clock_net
-  foreach cell $clock_lane_delay {
-    set net [add_buffer clock_delay $cell $net $port_x $port_y]
-  }
-  set centre [add_wire $net [list [list $port_x $port_y] [list $port_x $channel_y] [list $channel_x $channel_y] \
+  # the trunk from the port along the horizontal channel to an H centred in the vertical channel. the H's
+  # arms run in the horizontal channel to the north lanes' pins and in the south strip to the south lanes'
+  # pins, so that the four paths have the same buffers and lengths within 90 um. the delay lines ahead of
+  # the trunk and of the core's root are set once the tree is timed
+  set centre [add_wire $clock_net [list [list $port_x $port_y] [list $port_x $channel_y] [list $channel_x $channel_y] \
     [list $channel_x $centre_y]]]
   dict for {pin_y row} $rows {
     set branch [add_wire $centre [list [list $channel_x $centre_y] [list $channel_x $pin_y]]]
@@ -173,6 +171,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
+
+# the lanes' clock offset on the placement's estimates, set again on the global routes
+if {[info exists clock_trunk_buffer]} {
+  source flow/clock_balance.tcl
+  balance_lane_clock -placement [report_file cts_clock_balance.txt]
+  prune_lane_clock
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+}
 
 set handle [open [report_file cts_before_repair.rpt] w]
 puts $handle "before repair, setup at slow: [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]] ns"

@@ -67,6 +67,14 @@ proc overflow {} {
 set total_overflow [overflow]
 set congested [expr {$total_overflow > $overflow_limit}]
 
+# the lanes' clock offset again, on the global routes, whose clock wires read about 1 ns faster than the
+# placement's estimates at the top. the lines' own nets are new and are estimated until routed again below
+if {[info exists clock_trunk_buffer] && !$congested} {
+  set block [ord::get_db_block]
+  source flow/clock_balance.tcl
+  balance_lane_clock -global_routing [report_file grt_clock_balance.txt]
+}
+
 # repair with the routes' parasitics, then route again. the incremental router took minutes a net here.
 # a second round takes out the hold cells that the first round's routes called for and the next routes
 # do not, where they cost setup
@@ -115,6 +123,9 @@ report_checks -path_delay min -group_path_count 5 -digits 3 >> [report_file grt_
 report_wire_length -global_route -summary > [report_file grt_wire_length.txt]
 
 restore_blocks $block_masters
+if {[info exists lane_clock_lines]} {
+  prune_lane_clock
+}
 
 if {$congested} {
   write_db $out/grt_congested.odb

@@ -81,11 +81,12 @@ set clock_ndr_width 2
 # the trunk to the lanes is laid by the flow, a buffer of this kind at most this far apart (um)
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_spacing 300
-# delay lines beside the clock port: the top's own tree gets only a root buffer, and the lanes' trunk the
-# buffers that set the lanes' clock pins ahead of the top's boundary registers by 1.02 ns at fast and 1.63 ns
-# at slow, inside the lanes' clock tree paths at both corners
+# the top's own tree behind one root buffer beside the clock port. delay lines of up to this many buffers
+# beside the port, ahead of that root or of the lanes' trunk, set the lanes' clock pins ahead of the top's
+# registers by the length that gives the paths between them the most slack (flow/clock_balance.tcl)
 set clock_core_delay {sg13g2_buf_16}
-set clock_lane_delay [lrepeat 6 sg13g2_buf_8]
+set clock_delay_cell sg13g2_buf_8
+set clock_delay_max 10
 
 # global routing
 set congestion_iterations 10
