@@ -16,6 +16,8 @@ mrm_top_RTL := $(WRAPPERS) $(filter-out $(WRAPPERS),$(wildcard rtl/*.sv))
 mrm_lane_SDC := constraints/mrm_lane_func.sdc
 mrm_top_SDC := constraints/mrm_top_func.sdc
 SDC_PARTS := $(wildcard constraints/*.tcl)
+# the top's clock offset to the lanes, read by its tree and global routing stages
+mrm_top_CLOCK := flow/clock_balance.tcl
 
 SRAM_VIEWS := $(foreach corner,$(SRAM_CORNERS),$(BUILD)/flow_scratch/lib/$(SRAM)_$(corner).lib)
 LANE_VIEWS := $(BUILD)/mrm_lane/views/mrm_lane.lef $(foreach corner,slow fast typ,$(BUILD)/mrm_lane/views/mrm_lane_$(corner).lib)
@@ -76,9 +78,9 @@ $(BUILD)/%/stamps/place: $(BUILD)/%/gpl.odb FORCE
 $(BUILD)/%/stamps/views: $(BUILD)/%/final.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/views.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/cts.tcl flow/clock_balance.tcl $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/cts.tcl $($*_CLOCK) $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/grt.tcl flow/clock_balance.tcl $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/grt.tcl $($*_CLOCK) $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/route.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE
