@@ -1273,12 +1273,13 @@ have the same buffers and lengths within 90 um. A ``sg13g2_buf_16`` stands at
 every corner and at most every 300 um. The trunk, from the port to the lane
 pins, is at twice the default width for the same electromigration margin.
 
-The two structures are aligned by one delay line of buffers beside the port,
-at the root of the side that arrives first. With this floorplan that is the
-trunk. No delay is added branch by branch. The tree builder, given a block with
-an insertion delay, delays every branch of the rest of the tree to match the
-block's largest insertion delay, which is why the lanes are off the clock net
-while it builds the top's own tree.
+The two structures are aligned by two delay lines of ``sg13g2_buf_8`` beside
+the port, one ahead of the top's root buffer and one ahead of the trunk. Only
+one of them is used, on the side that arrives first. No delay is added branch
+by branch. The tree builder, given a block with an insertion delay, delays
+every branch of the rest of the tree to match the block's largest insertion
+delay, which is why the lanes are off the clock net while it builds the top's
+own tree.
 
 The top is timed with the lane's Liberty view, whose interface arcs already
 carry the latency of the lane's boundary registers behind its clock pin. The
@@ -1291,9 +1292,8 @@ themselves lie between 1.60 and 2.43 ns at slow, inside these bounds.
 The offset of the top is the mean latency of its boundary registers (the 620
 that capture from or launch to a lane pin) less the mean latency of the lane
 clock pins. It must lie between the view's two clock tree paths at every
-corner. Within that window it is set as close to the middle at the fast corner
-as the slow corner allows, because the hold repair at fast is what costs
-cells.
+corner. The window bounds the offset; within it, the offset is set by the slack
+of the interface paths themselves, as described below.
 
 .. list-table:: Lane clock tree paths from the lane's timing views (rise, ns)
    :header-rows: 1
@@ -1316,23 +1316,33 @@ cells.
      - 1.110
      - 0.89
 
-The top's own tree spans the whole die, since its registers sit in the south
-strip, the west strip, the east corridor and the channels. It reaches its
-boundary registers 4.26 ns after the port at slow, more than the trunk without
-a delay line (2.04 ns) plus the middle of the lanes' window (2.05 ns). The top's
-own tree therefore gets only its root buffer, and the delay line goes ahead of
-the trunk.
+The offset cannot be fixed ahead of the tree. The top's own tree is built by
+the tree builder, so its latency is known only once built. On the global routes
+it reads about 1 ns less than on the placement's estimates, while the trunk's
+strong buffers change little. In run signoff-5 a boundary register read 4.10 ns
+at placement and 3.04 ns at global route, and the lane pins 2.63 and 2.86 ns, at
+slow. That run had a fixed line of six buffers, set from the placement figures
+in the table below. It left the lane pins 0.11 ns after the top's registers at
+global route, and hold at -0.606 ns at slow, which the repair could not mend.
 
-The two sides do not scale alike between corners. From slow to fast the lane's
-tree shrinks to 0.43 of its delay, and the top's own tree, with its long wires,
-only to 0.51. No line of cells holds the offset at the middle at every corner,
-so its length is set by the window's edges that bind, the max at fast and the
-min at slow. Each ``sg13g2_buf_8`` in the line adds 0.100 ns at slow, 0.062 ns at
-typical and 0.043 ns at fast. Without the line the offset is 2.26 ns at slow and
-1.29 ns at fast. At least 5 buffers bring it under 1.110 ns at fast, and at most
-7 keep it over 1.554 ns at slow. The line has 6.
+The flow therefore sets the lines on the built tree (``flow/clock_balance.tcl``).
+This happens once on the placement's estimates, right after the tree is built,
+and again on the first global routes, ahead of the repair there. Every length
+is timed, from ten buffers ahead of the root to ten ahead of the trunk. The one
+kept has the largest worst slack over the paths between the top and the lanes:
+hold into and out of the lanes at slow and fast, and setup less the flow's
+setup margin of 0.2 ns. No other path changes with the offset, since both ends
+of every other path sit behind the same line. Each buffer moves the offset by
+about 0.10 ns at slow and 0.04 ns at fast. This also covers the fact that the
+two sides scale differently between corners: from slow to fast the lane's tree
+shrinks to 0.43 of its delay, and the top's own tree, with its long wires, only
+to 0.51. Both corners are timed at every length.
 
-.. list-table:: Latency budget at placement parasitics (mean, late, ns)
+The balance was run on signoff-5's global routes, with that run's hold cells
+in place. It keeps two buffers ahead of the trunk, with every interface path at
++0.186 ns or better, against -0.177 ns with the fixed six.
+
+.. list-table:: Latency budget of the fixed line at placement parasitics, run signoff-5's plan (mean, late, ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
