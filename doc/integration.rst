@@ -184,9 +184,11 @@ lane's only TopMetal1 shapes are its supply pins.
        functional mode's constraints without the clock ports' driving cell,
        the corner's parasitics, propagated clocks and no source latency
    * - ``LEVEL.v``, ``LEVEL_pg.v``
-     - final netlist without and with supply pins (``write_verilog``). The
-       final netlist is also the scan-inserted netlist, because the chains are
-       stitched in the layout flow and no netlist is written between
+     - final netlist without and with supply pins (``write_verilog``)
+   * - ``LEVEL_scan_inserted.v``
+     - the scan-inserted netlist, written from the database after global
+       placement, where the scan flops are swapped in and the chains stitched,
+       before the clock tree and repair add their buffers
    * - ``LEVEL_bist_inserted.v``
      - the synthesized netlist, copied. The BIST logic is part of the RTL, so
        the top's netlist already holds the BIST sequencer and the JTAG TAP, and

@@ -9,14 +9,14 @@ HANDOFF_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 .PHONY: handoff handoff-check
 
 # views of one level, named after it
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v _bist_inserted.v _scan_chains.csv \
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v _bist_inserted.v _scan_inserted.v _scan_chains.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 handoff: $(HANDOFF)/manifest.txt
 
 # the hand-off reads the build as it stands and never remakes a stage, so the stamps hold only what it reads
 $(HANDOFF)/stamps/%: FORCE
-	@flow/stamp.sh $@ $(addprefix $(BUILD)/$*/,final.odb final.def final.spef final.gds synth.v reports/gpl.rpt) \
+	@flow/stamp.sh $@ $(addprefix $(BUILD)/$*/,final.odb final.def final.spef final.gds gpl.odb synth.v reports/gpl.rpt) \
 	  $(COMMON) $(wildcard constraints/$*_*.sdc) $(SDC_PARTS) $(if $(filter mrm_top,$*),$(LANE_VIEWS))
 
 define handoff_session
@@ -37,6 +37,9 @@ $(HANDOFF)/$(1)/$(1)_bist_inserted.v: $(HANDOFF)/stamps/$(1)
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF)/$(1)/$(1).lef &: $(HANDOFF)/stamps/$(1) flow/handoff_layout.tcl
 	$$(call handoff_session,$(1),layout,$(HANDOFF_OPENROAD) flow/handoff_layout.tcl)
+
+$(HANDOFF)/$(1)/$(1)_scan_inserted.v: $(HANDOFF)/stamps/$(1) flow/handoff_scan.tcl
+	$$(call handoff_session,$(1),scan,$(HANDOFF_OPENROAD) flow/handoff_scan.tcl)
 
 # the top's chains pass through the lanes, so the table reads the lane's netlist as well
 $(HANDOFF)/$(1)/$(1)_scan_chains.csv: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_bist_inserted.v \

@@ -19,11 +19,13 @@ def content(path, level):
     if name == f"{level}.lef":
         return "abstract (LEF)"
     if name == f"{level}.v":
-        return "final netlist, also the scan-inserted netlist (chains stitched in the layout flow)"
+        return "final netlist"
     if name == f"{level}_pg.v":
         return "final netlist with supply pins"
     if name == f"{level}_bist_inserted.v":
         return "BIST-inserted netlist, the synthesized netlist (the BIST logic and the macros' BIST ports are in the RTL)"
+    if name == f"{level}_scan_inserted.v":
+        return "scan-inserted netlist, after the chains are stitched at global placement and before the clock tree"
     if name == f"{level}_scan_chains.csv":
         return "scan chain table"
     found = re.fullmatch(re.escape(level) + r"_(\w+)\.(lib|spef|sdc)", name)
