@@ -14,6 +14,7 @@ PYTHON_EXE ?= python3
 PROJECT_CHECKS := \
   flat-timing-self-test flat-timing \
   em-self-test em \
+  ir-report-self-test ir-report \
   idle-power-self-test idle-power \
   clock-trunk-self-test clock-trunk \
   fit-round-trip-self-test fit-round-trip \
@@ -54,6 +55,12 @@ check-em-self-test:
 check-em:
 	scripts/em_check.py --grid $(BUILD)/mrm_lane/final.odb $(LANE_RUN)/ir/VDD.current.csv $(LANE_RUN)/ir/VSS.current.csv \
 	  --grid $(BUILD)/mrm_top/final.odb $(TOP_RUN)/ir/VDD.current.csv $(TOP_RUN)/ir/VSS.current.csv
+
+check-ir-report-self-test:
+	scripts/ir_report.py --self-test
+check-ir-report:
+	@mkdir -p $(CHECKS_OUT)
+	scripts/ir_report.py --level mrm_lane $(LANE_RUN) --level mrm_top $(TOP_RUN) --out $(CHECKS_OUT)/ir_report.txt
 
 # idle against full load, from a gate-level run of the workload test (10 to 15 minutes)
 check-idle-power-self-test:

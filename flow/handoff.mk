@@ -12,6 +12,8 @@ HANDOFF_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v _bist_inserted.v _scan_inserted.v _scan_chains.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
+HANDOFF_REPORTS := $(HANDOFF)/reports/ir_report.txt $(HANDOFF)/reports/em_report.txt
+
 handoff: $(HANDOFF)/manifest.txt
 
 # the hand-off reads the build as it stands and never remakes a stage, so the stamps hold only what it reads
@@ -64,10 +66,25 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))) \
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
+# supply reports from sign-off's static IR runs of both levels, which the hand-off reads as they stand
+$(HANDOFF)/reports/ir_report.txt: scripts/ir_report.py FORCE
+	@mkdir -p $(@D)
+	scripts/ir_report.py --level mrm_lane $(BUILD)/signoff/mrm_lane --level mrm_top $(BUILD)/signoff/mrm_top --out $@
+
+$(HANDOFF)/reports/em_report.txt: scripts/em_check.py FORCE
+	@mkdir -p $(@D)
+	scripts/em_check.py --grid $(BUILD)/mrm_lane/final.odb $(BUILD)/signoff/mrm_lane/ir/VDD.current.csv \
+	  $(BUILD)/signoff/mrm_lane/ir/VSS.current.csv --grid $(BUILD)/mrm_top/final.odb \
+	  $(BUILD)/signoff/mrm_top/ir/VDD.current.csv $(BUILD)/signoff/mrm_top/ir/VSS.current.csv > $@.part \
+	  || { cat $@.part; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
 # rewritten on every call, since the run's name is given to make
-$(HANDOFF)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) scripts/handoff_manifest.py FORCE
+$(HANDOFF)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_REPORTS) \
+  scripts/handoff_manifest.py FORCE
 	scripts/handoff_manifest.py --root $(HANDOFF) --out $@ \
-	  $(patsubst $(HANDOFF)/%,%,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))))
+	  $(patsubst $(HANDOFF)/%,%,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_REPORTS))
 
 # the hand-off as an integrator reads it: OpenROAD reads the abstracts and every model, and OpenSTA times each
 # level's netlist with its parasitics and constraints against the final report. every step runs, and the

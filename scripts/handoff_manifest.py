@@ -14,6 +14,10 @@ MODES = {"func": "functional mode", "shift": "scan shift mode", "bist": "memory 
 
 def content(path, level):
     name = path.name
+    if level == "reports" and name == "ir_report.txt":
+        return "static IR of each rail at both levels, at the workload's power and at 1.25 times it"
+    if level == "reports" and name == "em_report.txt":
+        return "supply electromigration of both levels at 1.25 times the workload's power, against 60% of the DC limits"
     if name == f"{level}.gds":
         return "layout (GDS) of the final stage"
     if name == f"{level}.lef":

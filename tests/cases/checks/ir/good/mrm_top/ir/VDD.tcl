@@ -1,0 +1,3 @@
+set ::so::net "VDD"
+set ::so::stem "VDD"
+set ::so::volts "1.2"

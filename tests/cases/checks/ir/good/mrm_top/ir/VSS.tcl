@@ -1,0 +1,3 @@
+set ::so::net "VSS"
+set ::so::stem "VSS"
+set ::so::volts "1.2"

@@ -1,0 +1,2 @@
+set ::so::net "VSS"
+set ::so::stem "VSS"
