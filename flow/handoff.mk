@@ -40,8 +40,8 @@ $(HANDOFF)/$(1)/$(1)_bist_inserted.v: $(HANDOFF)/stamps/$(1)
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF)/$(1)/$(1).lef &: $(HANDOFF)/stamps/$(1) flow/handoff_layout.tcl
 	$$(call handoff_session,$(1),layout,$(HANDOFF_OPENROAD) flow/handoff_layout.tcl)
 
-$(HANDOFF)/$(1)/$(1)_scan_inserted.v: $(HANDOFF)/stamps/$(1) flow/handoff_scan.tcl
-	$$(call handoff_session,$(1),scan,$(HANDOFF_OPENROAD) flow/handoff_scan.tcl)
+$(HANDOFF)/$(1)/$(1)_scan_inserted.v: $(HANDOFF)/stamps/$(1) flow/handoff_layout.tcl
+	$$(call handoff_session,$(1),scan,SCAN_INSERTED=1 $(HANDOFF_OPENROAD) flow/handoff_layout.tcl)
 
 # the top's chains pass through the lanes, so the table reads the lane's netlist as well
 $(HANDOFF)/$(1)/$(1)_scan_chains.csv: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_bist_inserted.v \

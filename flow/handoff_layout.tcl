@@ -7,10 +7,18 @@ proc fail {message} {
   exit 1
 }
 
-read_db $out/final.odb
+# the scan-inserted netlist comes from the database after global placement, where the scan flops are
+# swapped in and the chains stitched, before the clock tree and repair add their buffers
+set stage [expr {[info exists ::env(SCAN_INSERTED)] ? "gpl" : "final"}]
+read_db $out/$stage.odb
 if {[ord::get_db_block] eq "NULL"} {
-  fail "$out/final.odb holds no design"
+  fail "$out/$stage.odb holds no design"
 }
+if {$stage eq "gpl"} {
+  write_verilog $handoff/${level}_scan_inserted.v
+  exit
+}
+
 write_verilog $handoff/$level.v
 write_verilog -include_pwr_gnd $handoff/${level}_pg.v
 write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
