@@ -136,7 +136,8 @@ proc balance_lane_clock {estimate report} {
   set ::lane_clock_lines [list $core $lane]
 }
 
-# removes the buffers that the chosen lines leave out, once no parasitics are estimated from global routes
+# removes the buffers that the chosen lines leave out. global routes must be made again before parasitics
+# are estimated from them, since the router keeps the destroyed nets' routes
 proc prune_lane_clock {} {
   lassign $::lane_clock_lines core lane
   prune_delay_line clock_extra $core

@@ -68,11 +68,19 @@ set total_overflow [overflow]
 set congested [expr {$total_overflow > $overflow_limit}]
 
 # the lanes' clock offset again, on the global routes, whose clock wires read about 1 ns faster than the
-# placement's estimates at the top. the lines' own nets are new and are estimated until routed again below
+# placement's estimates at the top. the lines' nets change while the routes stand, which leaves the estimates
+# inconsistent for the resizer (EST-0104), so the unused buffers go and everything is routed again
 if {[info exists clock_trunk_buffer] && !$congested} {
   set block [ord::get_db_block]
   source flow/clock_balance.tcl
   balance_lane_clock -global_routing [report_file grt_clock_balance.txt]
+  prune_lane_clock
+  detailed_placement -max_displacement $max_displacement
+  file delete [report_file grt_congestion.rpt]
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file [report_file grt_congestion.rpt] -verbose
+  set total_overflow [overflow]
+  set congested [expr {$total_overflow > $overflow_limit}]
 }
 
 # repair with the routes' parasitics, then route again. the incremental router took minutes a net here.
@@ -123,9 +131,6 @@ report_checks -path_delay min -group_path_count 5 -digits 3 >> [report_file grt_
 report_wire_length -global_route -summary > [report_file grt_wire_length.txt]
 
 restore_blocks $block_masters
-if {[info exists lane_clock_lines]} {
-  prune_lane_clock
-}
 
 if {$congested} {
   write_db $out/grt_congested.odb
