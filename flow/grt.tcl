@@ -68,8 +68,9 @@ set total_overflow [overflow]
 set congested [expr {$total_overflow > $overflow_limit}]
 
 # the lanes' clock offset again, on the global routes, whose clock wires read about 1 ns faster than the
-# placement's estimates at the top. the lines' nets change while the routes stand, which leaves the estimates
-# inconsistent for the resizer (EST-0104), so the unused buffers go and everything is routed again
+# placement's estimates at the top. the unused buffers go and everything is routed again, since the router
+# keeps the routes of destroyed nets. estimates from global routes leave the nets that the balance changed
+# marked as invalid, and the resizer then stops (EST-0104), so the placement's estimates clear them first
 if {[info exists clock_trunk_buffer] && !$congested} {
   set block [ord::get_db_block]
   source flow/clock_balance.tcl
@@ -81,6 +82,7 @@ if {[info exists clock_trunk_buffer] && !$congested} {
     -congestion_report_file [report_file grt_congestion.rpt] -verbose
   set total_overflow [overflow]
   set congested [expr {$total_overflow > $overflow_limit}]
+  estimate_parasitics -placement
 }
 
 # repair with the routes' parasitics, then route again. the incremental router took minutes a net here.
