@@ -32,7 +32,7 @@ proc fill_delay_line {prefix} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_delay_cell] ${prefix}_$i]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${prefix}_$i]
+    set net [odb::dbNet_create $::block ${prefix}_${i}_net]
     $net setSigType CLOCK
     if {$ndr ne "NULL"} {
       $net setNonDefaultRule $ndr
@@ -142,4 +142,16 @@ proc prune_lane_clock {} {
   lassign $::lane_clock_lines core lane
   prune_delay_line clock_extra $core
   prune_delay_line clock_delay $lane
+}
+
+# the trunk's nets short of the clock port's own net, whose wire at twice the width broke Metal3 spacing to
+# the supply ring beside the pin (run signoff-6)
+proc trunk_nets_inside {} {
+  set names {}
+  foreach name [clock_trunk_nets] {
+    if {[llength [[$::block findNet $name] getBTerms]] == 0} {
+      lappend names $name
+    }
+  }
+  return $names
 }

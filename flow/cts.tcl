@@ -35,6 +35,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # delay lines and trunk
 if {[info exists clock_trunk_buffer]} {
+  source flow/clock_balance.tcl
   proc add_buffer {prefix cell net x y} {
     dict incr ::clock_cells $prefix
     set name ${prefix}_[dict get $::clock_cells $prefix]
@@ -46,7 +47,8 @@ if {[info exists clock_trunk_buffer]} {
         $iterm connect $net
       }
     }
-    set output [odb::dbNet_create $::block $name]
+    # a net named like its driver stops the netlist's reader in sign-off's gate-level runs
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst getFirstOutput] connect $output
     return $output
@@ -157,7 +159,7 @@ if {$clock_ndr_width ne ""} {
     lappend spacings [$layer getName] [expr {[$layer getSpacing] / 1000.0}]
   }
   create_ndr -name clock_trunk -width $widths -spacing $spacings
-  set trunk_nets [clock_trunk_nets]
+  set trunk_nets [trunk_nets_inside]
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
@@ -174,7 +176,6 @@ estimate_parasitics -placement
 
 # the lanes' clock offset on the placement's estimates, set again on the global routes
 if {[info exists clock_trunk_buffer]} {
-  source flow/clock_balance.tcl
   balance_lane_clock -placement [report_file cts_clock_balance.txt]
   prune_lane_clock
   detailed_placement -max_displacement $max_displacement

@@ -44,6 +44,11 @@ if {[info exists antenna_cell]} {
   check_placement -verbose -report_file_name [report_file grt_violations.txt]
 }
 
+if {[info exists clock_trunk_buffer]} {
+  set block [ord::get_db_block]
+  source flow/clock_balance.tcl
+}
+
 set block_masters [blocks_as_core_cells]
 close_macro_interiors
 
@@ -72,8 +77,6 @@ set congested [expr {$total_overflow > $overflow_limit}]
 # keeps the routes of destroyed nets. estimates from global routes leave the nets that the balance changed
 # marked as invalid, and the resizer then stops (EST-0104), so the placement's estimates clear them first
 if {[info exists clock_trunk_buffer] && !$congested} {
-  set block [ord::get_db_block]
-  source flow/clock_balance.tcl
   balance_lane_clock -global_routing [report_file grt_clock_balance.txt]
   prune_lane_clock
   detailed_placement -max_displacement $max_displacement
@@ -108,7 +111,7 @@ foreach round {1 2} {
 # detailed router
 if {$clock_ndr_width ne ""} {
   set ndr [[ord::get_db_block] findNonDefaultRule clock_trunk]
-  foreach name [clock_trunk_nets] {
+  foreach name [trunk_nets_inside] {
     [[ord::get_db_block] findNet $name] setNonDefaultRule $ndr
   }
 }
