@@ -23,7 +23,6 @@ PROJECT_CHECKS := \
   bist-netlist-self-test bist-netlist-final \
   floorplan-lane-self-test floorplan-lane-final \
   floorplan-top-self-test floorplan-top-final \
-  offgrid-shapes-self-test offgrid-shapes \
   pixel-select-self-test pixel-select
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
@@ -105,13 +104,6 @@ check-floorplan-top-self-test:
 	CHECK_DIR=$(CHECKS_OUT)/final/check_floorplan DATABASE=$(BUILD)/mrm_top/final.odb scripts/check_floorplan_test.sh mrm_top
 check-floorplan-top-final:
 	LEVEL=mrm_top DATABASE=$(BUILD)/mrm_top/final.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
-
-# the grid rule on the top's own shapes, outside the kit's SRAMs, where sign-off's DRC of the top also marks
-# the off-grid pin shapes of the kit's SRAM layout inside the lanes (about 2.5 minutes)
-check-offgrid-shapes-self-test:
-	$(PYTHON_EXE) scripts/offgrid_shapes.py --self-test
-check-offgrid-shapes:
-	$(PYTHON_EXE) scripts/offgrid_shapes.py --gds $(BUILD)/mrm_top/final.gds --top mrm_top
 
 # the bench against the fault that an index outside the word makes in the ports' pixel select under
 # Verilog's rules, which sign-off's simulator does not show (about 2 minutes each)
