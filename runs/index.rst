@@ -715,6 +715,28 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF PASS
      - 334,813
      - signoff-5
+   * - signoff-6
+     - mrm_lane
+     - f689fd1, whole run on lane-44's databases
+     - sign-off, 8 threads
+     - +0.0755
+     - 0
+     - +0.0494
+     - 1
+     - none; SIGNOFF PASS
+     - 334,813
+     - signoff-6
+   * - signoff-6
+     - mrm_top
+     - f689fd1, whole run
+     - sign-off, 8 threads
+     - -0.523
+     - see signoff-6
+     - -0.208
+     - 842
+     - M3.b at the clock pin, TM2.b at one jog; SIGNOFF FAIL
+     - 492,150
+     - signoff-6
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -728,4 +750,5 @@ correlation with sign-off's extraction, electrical limits, the ports' own
 registers), and `closure-2 <closure-2.rst>`_ (lane-30 to lane-43, top-18 and
 top-19: macro pin edges, the ECO, the top's clock, scan and electrical limits),
 and `signoff-5 <signoff-5.rst>`_ (the lane through the ECO and sign-off, and
-lane-44).
+lane-44), and `signoff-6 <signoff-6.rst>`_ (both levels to sign-off, with the
+lanes' clock offset set on the built tree).
