@@ -143,6 +143,37 @@ if {[info exists macro_master]} {
 }
 puts "macro input drivers sized up: $macro_drivers"
 
+# a single-drive cell over its load limit on the extracted wires, such as a port register on a long output
+# wire (353.9 fF against 300 fF in signoff-6), is sized up to the next drive of its function. the library
+# gives every single-drive output 300 fF, the flow's own limit on every driver, so the report's violators
+# of single drive are those that break the library's limit
+proc drive_variant {cell} {
+  if {![regexp {^(.*_)([0-9]+)$} $cell - stem drive] || $drive != 1} {
+    return ""
+  }
+  for {set next [expr {$drive * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    set name $stem$next
+    if {$name ni $::dont_use && [get_lib_cells -quiet */$name] ne ""} {
+      return $name
+    }
+  }
+  return ""
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set loaded_drivers 0
+foreach {- name} [regexp -all -inline -line {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violations] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set variant [drive_variant [[$inst getMaster] getName]]
+  if {$variant ne ""} {
+    replace_cell $name $variant
+    incr loaded_drivers
+  }
+}
+puts "drivers over their load limit sized up: $loaded_drivers"
+
 # setup is mended by sizing alone, since buffering and buffer removal need estimated parasitics, which the
 # extracted ones replace here. electrical repair is left out for the same reason: on the whole run's lane it
 # drove five macro pins from one new buf_1 that it had judged on estimated wires (1.556 ns of slew, signoff-5)
