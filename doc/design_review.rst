@@ -209,7 +209,9 @@ record closure-1). Each names the run or check that shows it fixed.
      - The row names the lane's LVS miss as the cause. Once the lane passes,
        the top's run takes the lane's passing report, and the own grid check
        of the top's shapes goes.
-     - the top's DRC note naming ``mrm_lane`` as a black box, with no marker
+     - the top's DRC note naming ``mrm_lane`` as a black box, with no off-grid
+       marker (run signoff-6, where the grid check was then removed). Two
+       markers of the top's own remain (run record signoff-6).
    * - C2
      - Metal4 shorts with VDD or VSS just inside macro 4's pin edge came back
        in 6 of 8 routed lanes, mostly after the antenna diodes' reroute. A
@@ -240,9 +242,13 @@ record closure-1). Each names the run or check that shows it fixed.
        tree builder matched the lanes' insertion delay at every leaf.
      - serious
      - A latency budget per level in the specification, with the top's own
-       registers delayed once at the root of their subtree.
-     - latency, skew, tree and hold buffers at the top before and after;
-       sign-off's ``clocks`` item
+       registers delayed once at the root of their subtree. The lanes' offset
+       is set on the built tree and again on the global routes, by the slack
+       of the interface paths.
+     - latency, skew, tree and hold buffers at the top before and after
+       (run records closure-2 and signoff-6: interface paths +0.084 ns on the
+       global routes against -0.454 ns with the fixed line); sign-off's
+       ``clocks`` item, still open on the top's own skew (port skew 0.592 ns)
    * - C5
      - In the functional mode the input ``scan_in[15]`` had a setup check to
        ``u_lane3``, and one top chain hopped 1.1 mm from the south strip into
@@ -272,7 +278,8 @@ record closure-1). Each names the run or check that shows it fixed.
        the route.
      - a run record with the ECO's before and after at both levels: the lane's
        in run record signoff-5 (hold -0.103 to +0.050 ns, no marker, and
-       SIGNOFF PASS of lane-44); the top's not yet run
+       SIGNOFF PASS of lane-44); the top's in run record signoff-6, where it
+       was discarded for four more antenna nets
    * - C8
      - 25 of 30 clock trunk nets kept default-width segments where the router
        reached the buffers' pins.
