@@ -89,11 +89,9 @@ top is timed with the lane's own Liberty views.
 The project needs the installed sign-off command `signoff` (version 1.6d was
 used), which judges the design at each level from `signoff/mrm_lane.toml` and
 `signoff/mrm_top.toml`. Only its SIGNOFF PASS counts as signed off. No item
-has a `tool:` row at present. The top's DRC of signoff-3 marked off-grid pin
-shapes inside the kit's SRAMs because the lane's own run had failed LVS, so
-the top read the lane's GDS in full instead of as a black box; until a lane
-that passes is read at the top, `scripts/offgrid_shapes.py` checks the grid
-rule on every other shape of the top. The
+has a `tool:` row at present. The top reads each lane as a black box with the
+lane's own passing report, so the top's DRC and LVS cover the top's own
+layout and the lanes' pins. The
 command's RTL simulator, Verilator, folds an out-of-range part-select index
 back into the word (`tests/cases/checks/index_sign.sv`), so an index that
 leaves the word shows only in the gate-level runs;
