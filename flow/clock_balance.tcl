@@ -155,3 +155,101 @@ proc trunk_nets_inside {} {
   }
   return $names
 }
+
+# registers on the paths from the data inputs and to the outputs, in the domain of clk. the reset's bound
+# ignores clock latency, so its synchroniser is left out
+proc port_register_pins {} {
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in {rst_n trst_n} ? [continue] : $port}}]
+  set pins {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set clock [get_property $end endpoint_clock]
+    if {$clock in {"" NULL} || [get_property $clock name] ne "clk" || [get_property [get_property $end endpoint] is_port]} continue
+    lappend pins [get_property $end endpoint_clock_pin]
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set clock [get_property $end startpoint_clock]
+    set pin [get_property $end startpoint]
+    if {$clock in {"" NULL} || [get_property $clock name] ne "clk" || ![get_property $pin is_register_clock]} continue
+    lappend pins $pin
+  }
+  set registers {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict set registers [$iterm getName] [list $iterm [get_property $pin arrival_max_rise]]
+  }
+  if {[dict size $registers] == 0} {
+    fail "no register on a port path of clk"
+  }
+  return $registers
+}
+
+# the input of a clock buffer or the clock input of a clock gate
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  fail "[$inst getName] has no clock input"
+}
+
+proc port_register_spread {registers} {
+  set arrivals [lmap {name entry} $registers {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# sign-off holds each port register within 500 ps of the mean clock arrival of all of them. the tree builder
+# balances every sink of clk alike, and the input stage's registers beside the clock port came 0.59 ns ahead
+# of the mean once extracted (signoff-6). each clock buffer whose port registers are early by more than the
+# target on average gets a delay buffer ahead of it, one a round, until none is early. no register is made
+# earlier, so the late ones only come closer to the rising mean
+proc balance_port_registers {estimate report} {
+  set handle [open $report w]
+  puts $handle "port registers of clk at slow: count, mean, earliest and latest arrival (ns), by round"
+  set added 0
+  for {set round 0} {$round <= $::port_skew_rounds} {incr round} {
+    estimate_parasitics $estimate
+    set registers [port_register_pins]
+    lassign [port_register_spread $registers] count mean earliest latest
+    set leaves {}
+    foreach {name entry} $registers {
+      lassign $entry iterm arrival
+      set driver NULL
+      foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_gate_cells]} continue
+      dict lappend leaves [$driver getName] $arrival
+    }
+    set early {}
+    dict for {name arrivals} $leaves {
+      if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean - $::port_skew_target} {
+        lappend early $name
+      }
+    }
+    puts $handle [format "round %d: %d registers, mean %.3f, earliest %.3f, latest %.3f, %d of %d clock buffers early" \
+      $round $count $mean $earliest $latest [llength $early] [dict size $leaves]]
+    if {[llength $early] == 0 || $round == $::port_skew_rounds} break
+    foreach name $early {
+      set driver [$::block findInst $name]
+      lassign [$driver getLocation] x y
+      set dbu [$::block getDbUnitsPerMicron]
+      # the command adds a number of its own to the names it is given
+      set buffer [insert_buffer -buffer_cell $::port_delay_cell -load_pins [get_pins [[clock_input $driver] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_port_$added -net_name clock_port_${added}_net]
+      [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts $handle "delay buffers added: $added"
+  close $handle
+  puts [format "port registers: %d delay buffers added, spread %.3f to %.3f ns about a mean of %.3f ns" \
+    $added $earliest $latest $mean]
+}
