@@ -157,9 +157,15 @@ proc trunk_nets_inside {} {
 }
 
 # registers on the paths from the data inputs and to the outputs, in the domain of clk. the reset's bound
-# ignores clock latency, so its synchroniser is left out
+# ignores clock latency, so its synchroniser is left out, and the flow frees scan_en, which would bring in
+# every scan flop
 proc port_register_pins {} {
-  set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in {rst_n trst_n} ? [continue] : $port}}]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match {scan_*} [get_full_name $port]] && [get_full_name $port] ni {rst_n trst_n test_mode}} {
+      lappend inputs $port
+    }
+  }
   set pins {}
   foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
       -unique_paths_to_endpoint] {
@@ -167,18 +173,31 @@ proc port_register_pins {} {
     if {$clock in {"" NULL} || [get_property $clock name] ne "clk" || [get_property [get_property $end endpoint] is_port]} continue
     lappend pins [get_property $end endpoint_clock_pin]
   }
+  # an output path starts at the register's output pin
   foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
       -unique_paths_to_endpoint] {
     set clock [get_property $end startpoint_clock]
     set pin [get_property $end startpoint]
-    if {$clock in {"" NULL} || [get_property $clock name] ne "clk" || ![get_property $pin is_register_clock]} continue
+    if {$clock in {"" NULL} || [get_property $clock name] ne "clk" || [get_property $pin is_port]} continue
     lappend pins $pin
   }
   set registers {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    dict set registers [$iterm getName] [list $iterm [get_property $pin arrival_max_rise]]
+    # a clock gate's own clock pin moves its whole subtree, so only the registers behind it count
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]
+        || [[[$iterm getInst] getMaster] getName] in $::clock_gate_cells} continue
+    if {![$iterm isClocked]} {
+      set output $iterm
+      set iterm NULL
+      foreach candidate [[$output getInst] getITerms] {
+        if {[$candidate isClocked]} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq "NULL"} continue
+    }
+    dict set registers [$iterm getName] [list $iterm [get_property [get_pins [$iterm getName]] arrival_max_rise]]
   }
   if {[dict size $registers] == 0} {
     fail "no register on a port path of clk"
@@ -204,17 +223,30 @@ proc port_register_spread {registers} {
 
 # sign-off holds each port register within 500 ps of the mean clock arrival of all of them. the tree builder
 # balances every sink of clk alike, and the input stage's registers beside the clock port came 0.59 ns ahead
-# of the mean once extracted (signoff-6). each clock buffer whose port registers are early by more than the
-# target on average gets a delay buffer ahead of it, one a round, until none is early. no register is made
-# earlier, so the late ones only come closer to the rising mean
+# of the mean once extracted (signoff-6), while at placement the residual registers on the east strip's
+# branch come 1.0 ns after it. a register can only be made later, so the registers are brought into a window
+# below the latest of them: every clock buffer or gate with a port register ahead of the window gets delay
+# buffers ahead of it, as many steps as bring that register into the window while its latest register stays
+# in it, and the registers are timed again, until none can move. they then lie within the window, and so
+# within its width of their mean
 proc balance_port_registers {estimate report} {
   set handle [open $report w]
   puts $handle "port registers of clk at slow: count, mean, earliest and latest arrival (ns), by round"
   set added 0
+  estimate_parasitics $estimate
+  set registers [port_register_pins]
+  set ceiling [lindex [port_register_spread $registers] 3]
+  set floor [expr {$ceiling - $::port_clock_window}]
   for {set round 0} {$round <= $::port_skew_rounds} {incr round} {
-    estimate_parasitics $estimate
-    set registers [port_register_pins]
+    if {$round > 0} {
+      estimate_parasitics $estimate
+      dict for {name entry} $registers {
+        dict set registers $name [list [lindex $entry 0] [get_property [get_pins $name] arrival_max_rise]]
+      }
+    }
     lassign [port_register_spread $registers] count mean earliest latest
+    # a register behind a clock buffer or gate is delayed with its neighbours, any other alone
+    set loads {}
     set leaves {}
     foreach {name entry} $registers {
       lassign $entry iterm arrival
@@ -224,28 +256,37 @@ proc balance_port_registers {estimate report} {
           set driver [$pin getInst]
         }
       }
-      if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_gate_cells]} continue
-      dict lappend leaves [$driver getName] $arrival
-    }
-    set early {}
-    dict for {name arrivals} $leaves {
-      if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean - $::port_skew_target} {
-        lappend early $name
+      if {$driver ne "NULL" && [[$driver getMaster] getName] in [concat $::clock_buffers $::clock_gate_cells]} {
+        dict set loads [$driver getName] [[clock_input $driver] getName]
+        dict lappend leaves [$driver getName] $arrival
+      } else {
+        dict set loads $name $name
+        dict lappend leaves $name $arrival
       }
     }
-    puts $handle [format "round %d: %d registers, mean %.3f, earliest %.3f, latest %.3f, %d of %d clock buffers early" \
-      $round $count $mean $earliest $latest [llength $early] [dict size $leaves]]
+    # each group's earliest register is brought into the window, as far as its latest stays inside it
+    set early {}
+    dict for {name arrivals} $leaves {
+      set distance [expr {min($floor - [tcl::mathfunc::min {*}$arrivals], $ceiling - [tcl::mathfunc::max {*}$arrivals])}]
+      set steps [expr {$floor > [tcl::mathfunc::min {*}$arrivals] ? round($distance / $::port_delay_step) : 0}]
+      if {$steps > 0} {
+        lappend early [dict get $loads $name] $steps
+      }
+    }
+    puts $handle [format "round %d: %d registers, mean %.3f, earliest %.3f, latest %.3f, window from %.3f, %d of %d groups early" \
+      $round $count $mean $earliest $latest $floor [expr {[llength $early] / 2}] [dict size $leaves]]
     if {[llength $early] == 0 || $round == $::port_skew_rounds} break
-    foreach name $early {
-      set driver [$::block findInst $name]
-      lassign [$driver getLocation] x y
-      set dbu [$::block getDbUnitsPerMicron]
-      # the command adds a number of its own to the names it is given
-      set buffer [insert_buffer -buffer_cell $::port_delay_cell -load_pins [get_pins [[clock_input $driver] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_port_$added -net_name clock_port_${added}_net]
-      [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
-      incr added
+    set dbu [$::block getDbUnitsPerMicron]
+    foreach {load steps} $early {
+      lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] x y
+      for {set step 0} {$step < $steps} {incr step} {
+        # the command adds a number of its own to the names it is given
+        set buffer [insert_buffer -buffer_cell $::port_delay_cell -load_pins [get_pins $load] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clock_port_$added -net_name clock_port_${added}_net]
+        [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+        incr added
+      }
     }
   }
   puts $handle "delay buffers added: $added"

@@ -77,7 +77,7 @@ set congested [expr {$total_overflow > $overflow_limit}]
 # keeps the routes of destroyed nets. estimates from global routes leave the nets that the balance changed
 # marked as invalid, and the resizer then stops (EST-0104), so the placement's estimates clear them first
 if {[info exists clock_trunk_buffer] && !$congested} {
-  if {[info exists port_skew_target]} {
+  if {[info exists port_clock_window]} {
     balance_port_registers -global_routing [report_file grt_port_registers.txt]
   }
   balance_lane_clock -global_routing [report_file grt_clock_balance.txt]
