@@ -1384,19 +1384,6 @@ sign-off's 150 ps at typical.
 The figures are placement estimates on the rising edge with the lane views of
 run lane-28 (run record closure-2).
 
-The port budgets count from the mean clock arrival of the top's port registers,
-which are the registers in the ``clk`` domain on a path from a data input or to
-an output. Each of them must lie within 500 ps of that mean at every corner.
-The tree builder balances every sink of ``clk`` alike, so the registers beside
-the clock port come early. In run signoff-6 the input stage's reference
-registers arrived at 2.98 ns against a mean of 3.57 ns at slow. On the first
-global routes, before the lanes' offset is set, the flow therefore times the
-port registers and finds every clock buffer or gate whose port registers arrive
-more than 250 ps ahead of the mean on average. Each of these gets one
-``sg13g2_buf_2`` ahead of it per round, in up to eight rounds, until none is
-early. No register is made earlier, so the late ones only come closer to the
-rising mean. Half of the limit is kept in hand for the extraction.
-
 In the lane, the tree builder balances the datapath's gated subtree, the
 ports' gates and the ports' ungated registers on its estimates. Once routed and
 extracted, the ports' ungated registers in the channels see the clock 0.3 to

@@ -72,14 +72,11 @@ proc overflow {} {
 set total_overflow [overflow]
 set congested [expr {$total_overflow > $overflow_limit}]
 
-# the port registers' clock, then the lanes' clock offset again, on the global routes, whose clock wires read about 1 ns faster than the
+# the lanes' clock offset again, on the global routes, whose clock wires read about 1 ns faster than the
 # placement's estimates at the top. the unused buffers go and everything is routed again, since the router
 # keeps the routes of destroyed nets. estimates from global routes leave the nets that the balance changed
 # marked as invalid, and the resizer then stops (EST-0104), so the placement's estimates clear them first
 if {[info exists clock_trunk_buffer] && !$congested} {
-  if {[info exists port_clock_window]} {
-    balance_port_registers -global_routing [report_file grt_port_registers.txt]
-  }
   balance_lane_clock -global_routing [report_file grt_clock_balance.txt]
   prune_lane_clock
   detailed_placement -max_displacement $max_displacement

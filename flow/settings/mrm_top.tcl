@@ -87,13 +87,6 @@ set clock_trunk_spacing 300
 set clock_core_delay {sg13g2_buf_16}
 set clock_delay_cell sg13g2_buf_8
 set clock_delay_max 10
-# the port registers' clock arrivals are brought into a window this wide (ns) below the latest of them at
-# global route, and so within it of their mean against sign-off's 500 ps, by buffers of this kind ahead of
-# the early registers' clock buffers, each counted as this much delay at slow (flow/clock_balance.tcl)
-set port_clock_window 0.35
-set port_delay_cell sg13g2_buf_2
-set port_delay_step 0.15
-set port_skew_rounds 8
 
 # global routing
 set congestion_iterations 10
