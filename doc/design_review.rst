@@ -248,7 +248,9 @@ record closure-1). Each names the run or check that shows it fixed.
      - latency, skew, tree and hold buffers at the top before and after
        (run records closure-2 and signoff-6: interface paths +0.084 ns on the
        global routes against -0.454 ns with the fixed line); sign-off's
-       ``clocks`` item, still open on the top's own skew (port skew 0.592 ns)
+       ``clocks`` item, still open on the top's own skew (port skew 0.592 ns;
+       run record signoff-7 gives the port registers' spread on the global
+       routes and an alignment by delay buffers tried there)
    * - C5
      - In the functional mode the input ``scan_in[15]`` had a setup check to
        ``u_lane3``, and one top chain hopped 1.1 mm from the south strip into
@@ -298,7 +300,9 @@ record closure-1). Each names the run or check that shows it fixed.
        and gates on the top's solver, residual, packer, register bank and
        BIST sequencer, enabled for 768 cycles after the last test beat. The
        plan was reviewed before the RTL (I1 to I4). Open: the change is not
-       in the layout yet (I3).
+       in the layout yet (I3). Built at the lane beside run signoff-7, it
+       overflowed the global routes by 23 in port 4's channel and the router
+       was stopped with 133 to 293 markers in its last iterations.
      - ``scripts/idle_power.py`` at most 15%; bench, coverage and mutants
    * - I1
      - A gate on each port's read registers, which the lane's gate already

@@ -737,6 +737,28 @@ area after placement, and utilization counts cells and macros over the core.
      - M3.b at the clock pin, TM2.b at one jog; SIGNOFF FAIL
      - 492,150
      - signoff-6
+   * - signoff-7
+     - mrm_lane
+     - 1ef5394, whole run from an empty build
+     - sign-off, 8 threads
+     - +0.0755
+     - 0
+     - +0.0494
+     - 1
+     - none; SIGNOFF PASS
+     - 334,813
+     - signoff-7
+   * - signoff-7
+     - mrm_top
+     - 1ef5394, whole run from an empty build
+     - route and extraction; ECO running
+     - +0.128
+     - 0
+     - -0.023
+     - 402
+     - no router marker or antenna net; sign-off not run
+     - see signoff-7
+     - signoff-7
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -750,5 +772,7 @@ correlation with sign-off's extraction, electrical limits, the ports' own
 registers), and `closure-2 <closure-2.rst>`_ (lane-30 to lane-43, top-18 and
 top-19: macro pin edges, the ECO, the top's clock, scan and electrical limits),
 and `signoff-5 <signoff-5.rst>`_ (the lane through the ECO and sign-off, and
-lane-44), and `signoff-6 <signoff-6.rst>`_ (both levels to sign-off, with the
-lanes' clock offset set on the built tree).
+lane-44), `signoff-6 <signoff-6.rst>`_ (both levels to sign-off, with the
+lanes' clock offset set on the built tree), and `signoff-7 <signoff-7.rst>`_
+(a whole run from an empty build, the port registers' clock, and the idle
+clock gating at the lane).

@@ -10,68 +10,60 @@ cycle, with a packed stream of candidate events. It is built in IHP SG13G2 at
 lanes, the shared fit solver, the event packer, the register port and the
 JTAG-controlled memory BIST.
 
-![Top level after routing (run signoff-3): the four lanes in a 2x2 cluster with the channels between them, the fit solver and register file in the south strip, the event packer to its east, the input stage in the west strip](runs/pictures/signoff-3_top_units.png)
+![Lane after routing (run signoff-7): the five SRAMs stacked on the west side with the five ports' registers between them, the medians, statistics and apply pipelines in the east half, coloured by unit](runs/pictures/signoff-7_lane.png)
 
-The design is **not signed off**: the lane is, the top is not. The last whole
-run, signoff-5, built the lane from RTL through an ECO to GDS and its views;
-the top's flow had not finished when the session's results were recorded. The
-lane routes with no router marker, antenna net or LVS short, and its ECO
-repairs hold on the extracted route. Run again from that route with the ECO
-of commit f10a52c (lane-44, run record signoff-5), `signoff run
-signoff/mrm_lane.toml` gives **SIGNOFF PASS** for `mrm_lane`: setup +0.075 ns,
-hold +0.050 ns, clocks, electrical limits, DRC, LVS, antennas, gate-level
-simulation, power and IR drop all pass, and runs/signoff.csv holds its
-figures (written by `signoff run --record`).
+The design is **not signed off**: the lane is, the top is not, and release 1.0
+has not been made. The last whole run, signoff-7 (commit 1ef5394, run record
+signoff-7), built both levels from an empty build folder. `mrm_lane` gives
+**SIGNOFF PASS** with setup +0.0755 ns, hold +0.0494 ns and 45.4 mW, with no
+router marker, antenna net or LVS short, and runs/signoff.csv holds its
+figures. The top now routes with no router marker and no antenna net, and
+once routed and extracted it reads setup +0.128 ns at slow and hold -0.023 ns
+at fast (signoff-6: -0.391 and -0.208 ns). Its ECO, final database and
+sign-off had not finished when the run was recorded, so the top's last
+sign-off verdict is signoff-6's SIGNOFF FAIL (commit f689fd1).
 
-The top's figures are still those of signoff-3 (commit d82ecd4): setup -0.403
-ns, hold -0.065 ns, clock slew, electrical limits and levels open, and its DRC
-marks only off-grid pin shapes inside the kit's SRAMs, read because the lane's
-own run of that time had failed LVS. Since then the top builds its own clock
-tree behind one root and lays the trunk to the lanes with a delay line at its
-root, repairs to sign-off's 300 fF, and stitches its chains by region; at
-placement its registers see the clock at 3.4 to 4.9 ns instead of up to
-6.8 ns (run record closure-2). In signoff-5 the top reached global route with
-these changes (overflow 474, setup +0.106 ns, hold -0.606 ns at slow) and was
-stopped in detailed routing.
-Idle power, 37.9% of full load against 15% at signoff-3, needs the idle clock
-gating of the specification's plan, which was reviewed and written and passes
-the function checks on its own branch, but is not on the main line until both
-levels' clock trees are set for it (run record closure-2).
+What remains open at the top, with its best figure, is listed in
+`signoff/pending`: the spread of the port registers' clock (0.592 ns from the
+mean against 0.5 ns in signoff-6), clock slew on the east strip's branch,
+setup from `cand_tready`, hold between the top's own registers, and the
+project's checks of idle power (37.9% of full load against 15%), flat timing
+and the clock trunks' width. The idle clock gating of the specification's plan
+is written and passes the function checks, but it does not yet route at the
+lane (run record signoff-7), so it is not on the main line.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. The lane's die is 1,488.48 x 990.36 um (1.474 mm2, 1.50:1)
-in signoff-5 and lane-44 and the top's 3,349.92 x 2,392.74 um (8.016 mm2, 1.40:1) in
-signoff-3. Later RTL changes need a reason from a report, a review finding or
-a failing test.
+and the top's 3,357.60 x 2,396.52 um (8.047 mm2, 1.40:1). Later RTL changes
+need a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (the run named in each row): the
-lane's from the whole run signoff-5 and its lane-44 (commit f10a52c), the
-top's and the project checks' from the first complete `make signoff` at commit d82ecd4 (run
-signoff-3), since signoff-5 did not reach the top. Every timing figure rests on the SRAM's Liberty model, and the
-top is timed with the lane's own Liberty views.
+Figures come from the run records in `runs/` (the run named in each row). The
+lane's come from the whole run signoff-7 (commit 1ef5394). Every timing figure
+rests on the SRAM's Liberty model, and the top is timed with the lane's own
+Liberty views.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, run signoff-3 | met in RTL simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.075 ns in every mode and corner; top -0.403 ns (`cand_tready` to the packer); flat -1.460 ns | lane: lane-44 (run record signoff-5); top and flat: run signoff-3 | met at the lane, missed at the top |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.050 ns at fast after the ECO; top -0.065 ns; flat -0.160 ns | lane: lane-44 (run record signoff-5); top and flat: run signoff-3 | met at the lane, missed at the top |
-| Port budgets | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns | lane port skew 0.484 ns within the rule; top timed with them | run signoff-3 | met where timed; the top's slack above |
-| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-3, `scripts/fit_round_trip.py` | met in RTL simulation |
-| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1), 55.4% after routing | run signoff-5 | met |
-| Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-3 | Metal5 stays off the cell area, see the specification |
-| Top outline | 1.4:1, through TopMetal2, channels 40 um at most | 3,349.92 x 2,392.74 um (1.40:1), channels 39.84 and 37.8 um | run signoff-3 | met |
+| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-7 | met in RTL simulation |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns in every mode and corner (signoff-7); top -0.523 ns from `cand_tready` (signoff-6), -0.217 ns at global route in signoff-7; flat -1.460 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO (signoff-7); top -0.208 ns (signoff-6), -0.206 ns at global route in signoff-7; flat -0.160 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
+| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers 0.592 ns from the mean (signoff-6), spread 3.59 to 5.00 ns about a mean of 3.83 ns on signoff-7's global routes | run records signoff-7, signoff-6 | met at the lane, missed at the top |
+| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-7, `scripts/fit_round_trip.py` | met in RTL simulation |
+| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-7 | met |
+| Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-7 | Metal5 stays off the cell area, see the specification |
+| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-7 | met |
 | Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, on the 5 nm grid | floorplan check, run signoff-3 | met |
-| Static IR | 0.48% lane, 1.12% top at workload power | lane 0.14%, top 0.54% | run signoff-3 | met |
+| Static IR | 2% a rail, shared between the levels | lane 0.14%, top 0.54% | run signoff-3 | met |
 | Electromigration | 60% of the LEF DC limit at 1.25x power | worst 36.4% (Metal1 at a top cell pin), TopVia2 12.6% | `scripts/em_check.py` on run signoff-3 | met; via limits read per cut |
 | Clock trunks | twice the default width to each lane clock pin | 25 of 30 trunk nets keep a few default-width segments at buffer pins, where the installed router narrows every rule wire at a pin | `scripts/clock_trunk.tcl` on run signoff-3 | missed |
-| Idle power | 15% of full load at most | 37.9% (54.40 of 143.47 mW) | `scripts/idle_power.py` on run signoff-3 | missed, the clock trees and the read registers run while idle |
+| Idle power | 15% of full load at most | 37.9% (54.40 of 143.47 mW) | `scripts/idle_power.py` on run signoff-3 | missed; the gating in the RTL does not yet route at the lane |
 | Placed cells | about 77,000 | 94,554 (4 x 17,168 + 25,882, without fill) | final databases of run signoff-3 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
-| Mutants | 26 of 30 and 14 of 20 | lane 86.7% and 95.0% (signoff-5); top 90% and 90% with the idle tests | run signoff-5, the session's function runs | met |
-| Coverage | 90% of lines and branches | lane 100% and 100% (signoff-5); top 99.692% and 96.507% with the idle tests | run signoff-5, the session's function runs | met |
-| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short (signoff-5); top no router marker, short or antenna net, DRC 20,480 off-grid pin shapes inside the kit's SRAMs, read because the lane of signoff-3 failed LVS, and none of its own (the kit's extra decks not run at the top) | runs signoff-5 and signoff-3, `scripts/offgrid_shapes.py` | met at the lane; the top's DRC waits for a passing lane |
+| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20) (signoff-7); top 90% and 90% | runs signoff-7, signoff-5 | met |
+| Coverage | 90% of lines and branches | lane 100% and 100% (signoff-7); top 99.692% and 96.507% | runs signoff-7, signoff-5 | met |
+| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short (signoff-7); top: LVS passes with the lanes as black boxes, DRC TM2.b at one jog and M3.b at the clock pin, 134 antenna nets (signoff-6) | run records signoff-7, signoff-6 | met at the lane, missed at the top |
 | Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-3 | met |
 
 ## Documents
