@@ -47,8 +47,8 @@ Liberty views.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-7 | met in RTL simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns in every mode and corner (signoff-7); top -0.523 ns from `cand_tready` (signoff-6), -0.217 ns at global route in signoff-7; flat -1.460 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO (signoff-7); top -0.208 ns (signoff-6), -0.206 ns at global route in signoff-7; flat -0.160 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns in every mode and corner (signoff-7); top -0.523 ns from `cand_tready` at sign-off (signoff-6), +0.128 ns routed and extracted before the ECO in signoff-7; flat -1.460 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO (signoff-7); top -0.208 ns at sign-off (signoff-6), -0.023 ns routed and extracted before the ECO in signoff-7; flat -0.160 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
 | Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers 0.592 ns from the mean (signoff-6), spread 3.59 to 5.00 ns about a mean of 3.83 ns on signoff-7's global routes | run records signoff-7, signoff-6 | met at the lane, missed at the top |
 | Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-7, `scripts/fit_round_trip.py` | met in RTL simulation |
 | Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-7 | met |
