@@ -72,6 +72,15 @@ proc overflow {} {
 set total_overflow [overflow]
 set congested [expr {$total_overflow > $overflow_limit}]
 
+proc legalize_and_route {} {
+  detailed_placement -max_displacement $::max_displacement
+  file delete [report_file grt_congestion.rpt]
+  global_route -congestion_iterations $::congestion_iterations -allow_congestion \
+    -congestion_report_file [report_file grt_congestion.rpt] -verbose
+  set ::total_overflow [overflow]
+  set ::congested [expr {$::total_overflow > $::overflow_limit}]
+}
+
 # the lanes' clock offset again, on the global routes, whose clock wires read about 1 ns faster than the
 # placement's estimates at the top. the unused buffers go and everything is routed again, since the router
 # keeps the routes of destroyed nets. estimates from global routes leave the nets that the balance changed
@@ -79,12 +88,7 @@ set congested [expr {$total_overflow > $overflow_limit}]
 if {[info exists clock_trunk_buffer] && !$congested} {
   balance_lane_clock -global_routing [report_file grt_clock_balance.txt]
   prune_lane_clock
-  detailed_placement -max_displacement $max_displacement
-  file delete [report_file grt_congestion.rpt]
-  global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file [report_file grt_congestion.rpt] -verbose
-  set total_overflow [overflow]
-  set congested [expr {$total_overflow > $overflow_limit}]
+  legalize_and_route
   estimate_parasitics -placement
 }
 
@@ -99,12 +103,7 @@ foreach round {1 2} {
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement -max_displacement $max_displacement
-  file delete [report_file grt_congestion.rpt]
-  global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file [report_file grt_congestion.rpt] -verbose
-  set total_overflow [overflow]
-  set congested [expr {$total_overflow > $overflow_limit}]
+  legalize_and_route
 }
 
 # the global router drops a net's rule where it meets congestion, so the trunk takes its rule again for the
