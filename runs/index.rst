@@ -751,7 +751,7 @@ area after placement, and utilization counts cells and macros over the core.
    * - signoff-7
      - mrm_top
      - 1ef5394, whole run from an empty build
-     - route and extraction; ECO running
+     - route and extraction; the ECO stopped (DRT-0206)
      - +0.128
      - 0
      - -0.023

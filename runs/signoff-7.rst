@@ -118,7 +118,8 @@ no antenna net is left.
    * - ECO
      - discarded (138 antenna nets against 134)
      - 3 drivers over their load limit sized up, 1 cell sized for setup,
-       43 hold buffers; still routing when the session's results were taken
+       43 hold buffers; routed to no marker, then its diode round broke a
+       trunk net and the stage stopped
 
 Lines from the flow's reports::
 
@@ -128,9 +129,17 @@ Lines from the flow's reports::
     nets breaking the antenna rules: 0, after 3 rounds of repair
     routed: setup at slow 0.128 ns, hold at fast -0.023 ns, hold at slow 0.054 ns
 
-The ECO, the top's final database and GDS, the top's sign-off, the project
-checks and the hand-off had not run when this record was written, so the
-top's verdict is still that of signoff-6. At global route the worst paths lie
+The ECO's own route reached no marker. Its diode round then placed two
+diodes, and the router's reroute ended on a broken net::
+
+    Error: checkConnectivity break, net clock_trunk_19_net
+    [ERROR DRT-0206] checkConnectivity error.
+
+The stage stopped there, so the top's final database and GDS, its sign-off,
+the project checks and the hand-off were not reached, and the top's verdict is
+still that of signoff-6. The ECO's finish now discards the ECO when a diode
+round fails, as it does when the ECO routes less cleanly than the route, so
+that the routed database goes on to sign-off. At global route the worst paths lie
 in the event packer's output stage, from the FIFO's read pointer to the
 candidate registers (-0.217 ns) and from ``cand_tready`` to the read pointer
 (-0.206 ns).

@@ -19,9 +19,10 @@ signoff-7), built both levels from an empty build folder. `mrm_lane` gives
 router marker, antenna net or LVS short, and runs/signoff.csv holds its
 figures. The top now routes with no router marker and no antenna net, and
 once routed and extracted it reads setup +0.128 ns at slow and hold -0.023 ns
-at fast (signoff-6: -0.391 and -0.208 ns). Its ECO, final database and
-sign-off had not finished when the run was recorded, so the top's last
-sign-off verdict is signoff-6's SIGNOFF FAIL (commit f689fd1).
+at fast (signoff-6: -0.391 and -0.208 ns). Its ECO stopped on a broken trunk
+net after a diode round, so the top's final database and sign-off were not
+reached, and the top's last sign-off verdict is signoff-6's SIGNOFF FAIL
+(commit f689fd1).
 
 What remains open at the top, with its best figure, is listed in
 `signoff/pending`: the spread of the port registers' clock (0.592 ns from the
