@@ -188,13 +188,16 @@ signoff:
 signoff-lane-step:
 	@$(MAKE) --no-print-directory signoff-lane || echo lane >> $(BUILD)/signoff/failed
 
+# the release bars apply: an item left open under signoff/pending fails the run
+SIGNOFF_RUN := signoff run --release
+
 signoff-lane: lane-gds $(LANE_VIEWS)
 	@mkdir -p $(BUILD)/signoff
-	signoff run -j 6 signoff/mrm_lane.toml
+	$(SIGNOFF_RUN) -j 6 signoff/mrm_lane.toml
 
 signoff-top: top-gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run -j 8 signoff/mrm_top.toml
+	$(SIGNOFF_RUN) -j 8 signoff/mrm_top.toml
 
 # ci and sign-off targets
 -include flow/ci.mk

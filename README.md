@@ -102,7 +102,7 @@ OpenROAD-flow-scripts platform files where they are installed
 | `make all` | both levels to GDS: the lane first, its views, then the top |
 | `make place` | both levels through placement |
 | `make lane-synth`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-gds`, `lane-views` | the lane by stage (`top-*` likewise, without views) |
-| `make signoff` | both levels to GDS, `signoff run` on each, `make project-checks`, then `make handoff handoff-check`; fails at the end if any of them failed |
+| `make signoff` | both levels to GDS, `signoff run --release` on each, `make project-checks`, then `make handoff handoff-check`; fails at the end if any of them failed |
 | `make handoff`, `handoff-check` | the hand-off views of both levels in `build/handoff/` with a manifest, and their read-back check |
 | `make project-checks` | the project's own checks on the signed-off results, each after its self-test |
 | `make pictures` | layout pictures of the routed levels: macros and lanes outlined, cells coloured by unit, the supply grid |
