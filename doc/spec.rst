@@ -1394,6 +1394,36 @@ clock tree paths, and the skew between groups costs hold: 0.08 to 0.18 ns more
 than at global route. The lane's hold repair keeps 0.08 ns at global route, and
 the ECO mends the rest on the extracted route with 0.05 ns.
 
+Port registers of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds each register on a port path within 0.5 ns of the mean clock
+arrival over all of the clock's registers, at every corner. The tree builder
+does not meet this at the top. It lays an H over the whole die from the
+vertical channel, and the lanes push its branch points into the channel, so
+the tree climbs and falls along it before turning to a strip. The input
+stage's reference registers sit below one clock gate in the west strip, fed
+from the end of one branch, while the output registers at the south-east
+corner hang on the far end of the tree's longest wire. Once routed and
+extracted (run signoff-8, slow, the clock's own latency), the 256 reference
+registers arrive at 3.065 to 3.099 ns and the latest output registers at
+4.220 ns, against a mean of 3.654 ns over the 4,102 registers of ``clk``.
+
+The ECO aligns them on the route's extraction (``flow/eco_clock.tcl``), at a
+level with its own clock lines and only where a port register lies outside
+the window. It aims 0.1 ns inside the window, and judges on the late arrival,
+which carries the late derate and is about 5% stricter than sign-off.
+Registers that arrive early are delayed once at the root of their subtree:
+``sg13g2_buf_8`` delay buffers go ahead of the clock gate above them, or ahead
+of their leaf buffer where no gate is above them, one at a time until the
+group is inside. Registers that arrive late have their leaf buffers fed by a
+line of ``sg13g2_buf_16`` at most 300 um apart, tapped from an earlier point of
+their own path below any clock gate, so that every register keeps its
+enable. The line runs along an L whose corner lies outside the lanes, and
+delay buffers at its start set the group 0.2 ns below the window's top, since
+the line's own wires are not in the estimate. Registers on the clock's falling
+edge are left out.
+
 Clock gating
 ------------
 

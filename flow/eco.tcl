@@ -11,6 +11,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set stage_name eco
 set block [ord::get_db_block]
+# a driver over the library's slew limit that has no stronger variant drives its net through this buffer
+set eco_slew_buffer sg13g2_buf_4
+# a changed net at least this long (half perimeter, um) gets a diode beside each load without one
+set eco_diode_length 150
 
 # Metal5 over a macro is blocked beyond the strap nearest its pin edge while the changed nets are routed. the
 # reroute of new hold cells below macro 4 climbed onto Metal5 between its straps and dropped jogs through the
@@ -43,6 +47,10 @@ block_macro_metal5
 # the resizer estimates the nets that it changes from global routes, and the route's extracted parasitics,
 # written by a session of their own since extraction drops the router's patches, stand for the rest
 set block_masters [blocks_as_core_cells]
+# the blocks are core cells until the detailed route, so a block is known by its master's list too
+proc is_block {master} {
+  return [expr {[$master isBlock] || [lsearch -exact $::block_masters $master] >= 0}]
+}
 close_macro_interiors
 global_route -congestion_iterations $congestion_iterations -allow_congestion
 read_corner_spefs $out/route.spef
@@ -57,31 +65,17 @@ proc slack_line {label figures} {
   return [format "%s: setup at slow %.3f ns, hold at fast %.3f ns, hold at slow %.3f ns" $label {*}$figures]
 }
 
-# clock sinks that the tree builder left on a branch net, beside the buffers of the next level, see the
-# branch's slew after a long wire and one buffer less than their peers. each gets a leaf buffer of its own
-# beside it, which restores both the slew and the buffer count
-proc is_clock_buffer {inst} {
-  return [expr {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] >= 0}]
-}
-proc branch_sinks {} {
+# clock sinks over the slew target get a leaf buffer of their own beside them. the tree builder leaves some
+# sinks on a branch net, beside the buffers of the next level, where they see the branch's slew after a long
+# wire; at the top, the tree's repeaters and the clock gates' inputs also drive sinks over long wires
+# (cand_tvalid 282 ps at typical in signoff-8, on a repeater's net). a leaf buffer restores the slew
+proc slow_clock_sinks {} {
   set sinks {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set buffers 0
-    set registers {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_clock_buffer $inst]} {
-        incr buffers
-      } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
-        lappend registers $iterm
-      }
-    }
-    if {$buffers == 0} continue
-    foreach iterm $registers {
-      set pin [get_pins [$iterm getName]]
-      if {[get_property $pin slew_max_rise] > $::clock_slew_target} {
+      if {![$iterm isInputSignal] || ![$iterm isClocked] || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[get_property [get_pins [$iterm getName]] slew_max_rise] > $::clock_slew_target} {
         lappend sinks $iterm
       }
     }
@@ -107,7 +101,7 @@ foreach net [$block getNets] {
 
 set before [slack_figures]
 puts [slack_line routed $before]
-set sinks [branch_sinks]
+set sinks [slow_clock_sinks]
 
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -118,6 +112,13 @@ foreach iterm $sinks {
     -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
     -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
   incr index
+}
+
+# the port registers' clock, where a port register lies outside sign-off's window, at a level with its own
+# clock lines
+if {[info exists clock_delay_cell]} {
+  source flow/eco_clock.tcl
+  align_port_registers [report_file eco_clock.txt]
 }
 
 # a weak buffer on a long wire to a macro's input read 0.605 ns of slew at slow once extracted and given its
@@ -174,6 +175,37 @@ foreach {- name} [regexp -all -inline -line {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+
 }
 puts "drivers over their load limit sized up: $loaded_drivers"
 
+# a driver over the library's slew limit on the extracted wires (an o21ai_1 on 625 um to a register read
+# 2.682 ns against 2.507 ns in signoff-8) is sized up, or given a buffer beside it that drives its net. the
+# flow's own tighter slew limit is lifted for this report, so that only the library's limit counts
+if {$max_transition ne ""} {
+  set_max_transition 1000 [current_design]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violations [sta::redirect_string_end]
+if {$max_transition ne ""} {
+  set_max_transition $max_transition [current_design]
+}
+set slew_drivers 0
+foreach {- name pin} [regexp -all -inline -line {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violations] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [is_block [$inst getMaster]]} continue
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+  set variant [drive_variant [[$inst getMaster] getName]]
+  if {$variant ne ""} {
+    replace_cell $name $variant
+  } else {
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name eco_slewbuf_$slew_drivers -net_name eco_slewnet_$slew_drivers
+  }
+  incr slew_drivers
+}
+puts "drivers over the library's slew limit repaired: $slew_drivers"
+
 # setup is mended by sizing alone, since buffering and buffer removal need estimated parasitics, which the
 # extracted ones replace here. electrical repair is left out for the same reason: on the whole run's lane it
 # drove five macro pins from one new buf_1 that it had judged on estimated wires (1.556 ns of slew, signoff-5)
@@ -184,6 +216,84 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports test_mode]
+
+# diodes for the changed nets, at a level that places them ahead of routing. a diode placed beside a block's
+# pin or beside a gate that a block drives stays on its net when a hold cell splits that net, and then hangs
+# far from its pin (lane_ref_data[150] in signoff-7, 742 um, which broke the antenna rules and called for a
+# diode round whose reroute broke a trunk net). each such diode goes back to the net of the pin beside it,
+# and each load of a long changed net without a diode near it gets one: a hold cell placed far from the
+# register that it follows leaves a long wire on the register's scan output (lane_ref_data[50], 217 um to
+# the next SCD pin, broke the rules in signoff-8's first ECO)
+if {[info exists antenna_cell]} {
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [net_pins $net]} {
+      lappend changed_nets $net
+    }
+  }
+  set moved_diodes 0
+  set new_diodes 0
+  set partner_reach [expr {15 * [$block getDbUnitsPerMicron]}]
+  foreach net $changed_nets {
+    foreach iterm [$net getITerms] {
+      set diode [$iterm getInst]
+      if {[$diode getMaster] ne $diode_master} continue
+      lassign [$diode getLocation] dx dy
+      # a block's pin first, since the diodes beside the blocks' inputs stand at the pin itself
+      set partner ""
+      foreach kind {block cell} {
+        set nearest $partner_reach
+        foreach other $changed_nets {
+          foreach candidate [$other getITerms] {
+            set master [[$candidate getInst] getMaster]
+            if {![$candidate isInputSignal] || $master eq $diode_master} continue
+            if {[is_block $master] != ($kind eq "block")} continue
+            set box [$candidate getBBox]
+            set distance [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}]
+            if {$distance < $nearest} {
+              set nearest $distance
+              set partner $candidate
+            }
+          }
+        }
+        if {$partner ne ""} break
+      }
+      if {$partner ne "" && [$partner getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect [$partner getNet]
+        incr moved_diodes
+      }
+    }
+  }
+  set diode_length [expr {$eco_diode_length * [$block getDbUnitsPerMicron]}]
+  foreach net $changed_nets {
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $diode_length} continue
+    set diodes [lmap iterm [$net getITerms] {expr {[[$iterm getInst] getMaster] eq $diode_master ? [$iterm getInst] : [continue]}}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_block [$inst getMaster]] || [$inst getMaster] eq $diode_master} continue
+      lassign [$inst getLocation] x y
+      set covered 0
+      foreach diode $diodes {
+        lassign [$diode getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) < $partner_reach} {
+          set covered 1
+        }
+      }
+      if {$covered} continue
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_$new_diodes]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr new_diodes
+    }
+  }
+  global_connect
+  puts "diodes moved to the net of the pin beside them: $moved_diodes, placed beside loads of long changed nets: $new_diodes"
+}
 
 # only new and resized cells move
 set locked {}
