@@ -11,10 +11,22 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set stage_name eco
 set block [ord::get_db_block]
+
+# the incremental detailed router does not hold rerouted nets away from the wider wires of the nets with a
+# non-default rule, the top's clock trunk. in signoff-8 the top's ECO routed to no marker by the router's own
+# count, but sign-off found clock_trunk_1_net open and 109 spacing, short and area markers at trunk nets
+# where the ECO's nets ran beside them (run record signoff-8), so at such a level the route stands
+set rule_nets [llength [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? $net : [continue]}}]]
+if {$rule_nets > 0} {
+  set handle [open [report_file eco.rpt] w]
+  puts $handle "ECO skipped: $rule_nets nets with a non-default rule, which the incremental router does not respect"
+  puts $handle "ECO discarded, the routed database stands"
+  close $handle
+  puts "FLOW WARNING: the ECO is skipped at a level with nets of a non-default rule"
+  exit 0
+}
 # a driver over the library's slew limit that has no stronger variant drives its net through this buffer
 set eco_slew_buffer sg13g2_buf_4
-# a changed net at least this long (half perimeter, um) gets a diode beside each load without one
-set eco_diode_length 150
 
 # Metal5 over a macro is blocked beyond the strap nearest its pin edge while the changed nets are routed. the
 # reroute of new hold cells below macro 4 climbed onto Metal5 between its straps and dropped jogs through the
@@ -114,13 +126,6 @@ foreach iterm $sinks {
   incr index
 }
 
-# the port registers' clock, where a port register lies outside sign-off's window, at a level with its own
-# clock lines
-if {[info exists clock_delay_cell]} {
-  source flow/eco_clock.tcl
-  align_port_registers [report_file eco_clock.txt]
-}
-
 # a weak buffer on a long wire to a macro's input read 0.605 ns of slew at slow once extracted and given its
 # diode, against the macro pin's 0.595 ns (lane-43). such drivers are sized up before the hold repair
 set macro_input_slew_target 0.5
@@ -216,84 +221,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports test_mode]
-
-# diodes for the changed nets, at a level that places them ahead of routing. a diode placed beside a block's
-# pin or beside a gate that a block drives stays on its net when a hold cell splits that net, and then hangs
-# far from its pin (lane_ref_data[150] in signoff-7, 742 um, which broke the antenna rules and called for a
-# diode round whose reroute broke a trunk net). each such diode goes back to the net of the pin beside it,
-# and each load of a long changed net without a diode near it gets one: a hold cell placed far from the
-# register that it follows leaves a long wire on the register's scan output (lane_ref_data[50], 217 um to
-# the next SCD pin, broke the rules in signoff-8's first ECO)
-if {[info exists antenna_cell]} {
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
-  set changed_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [net_pins $net]} {
-      lappend changed_nets $net
-    }
-  }
-  set moved_diodes 0
-  set new_diodes 0
-  set partner_reach [expr {15 * [$block getDbUnitsPerMicron]}]
-  foreach net $changed_nets {
-    foreach iterm [$net getITerms] {
-      set diode [$iterm getInst]
-      if {[$diode getMaster] ne $diode_master} continue
-      lassign [$diode getLocation] dx dy
-      # a block's pin first, since the diodes beside the blocks' inputs stand at the pin itself
-      set partner ""
-      foreach kind {block cell} {
-        set nearest $partner_reach
-        foreach other $changed_nets {
-          foreach candidate [$other getITerms] {
-            set master [[$candidate getInst] getMaster]
-            if {![$candidate isInputSignal] || $master eq $diode_master} continue
-            if {[is_block $master] != ($kind eq "block")} continue
-            set box [$candidate getBBox]
-            set distance [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}]
-            if {$distance < $nearest} {
-              set nearest $distance
-              set partner $candidate
-            }
-          }
-        }
-        if {$partner ne ""} break
-      }
-      if {$partner ne "" && [$partner getNet] ne $net} {
-        $iterm disconnect
-        $iterm connect [$partner getNet]
-        incr moved_diodes
-      }
-    }
-  }
-  set diode_length [expr {$eco_diode_length * [$block getDbUnitsPerMicron]}]
-  foreach net $changed_nets {
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] < $diode_length} continue
-    set diodes [lmap iterm [$net getITerms] {expr {[[$iterm getInst] getMaster] eq $diode_master ? [$iterm getInst] : [continue]}}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [is_block [$inst getMaster]] || [$inst getMaster] eq $diode_master} continue
-      lassign [$inst getLocation] x y
-      set covered 0
-      foreach diode $diodes {
-        lassign [$diode getLocation] dx dy
-        if {abs($dx - $x) + abs($dy - $y) < $partner_reach} {
-          set covered 1
-        }
-      }
-      if {$covered} continue
-      set diode [odb::dbInst_create $block $diode_master eco_antenna_$new_diodes]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      incr new_diodes
-    }
-  }
-  global_connect
-  puts "diodes moved to the net of the pin beside them: $moved_diodes, placed beside loads of long changed nets: $new_diodes"
-}
 
 # only new and resized cells move
 set locked {}
