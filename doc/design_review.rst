@@ -248,9 +248,11 @@ record closure-1). Each names the run or check that shows it fixed.
      - latency, skew, tree and hold buffers at the top before and after
        (run records closure-2 and signoff-6: interface paths +0.084 ns on the
        global routes against -0.454 ns with the fixed line); sign-off's
-       ``clocks`` item, still open on the top's own skew (port skew 0.592 ns;
-       run record signoff-7 gives the port registers' spread on the global
-       routes and an alignment by delay buffers tried there)
+       ``clocks`` item, still open on the top's own skew (port skew 0.589 ns
+       in run signoff-8 on signoff-7's route; run record signoff-7 gives an
+       alignment by delay buffers tried on the global routes, and run record
+       signoff-8 one by the ECO on the extraction, which sign-off read at
+       0.880 ns and which broke the trunk's routing; neither is in the flow)
    * - C5
      - In the functional mode the input ``scan_in[15]`` had a setup check to
        ``u_lane3``, and one top chain hopped 1.1 mm from the south strip into
@@ -280,8 +282,12 @@ record closure-1). Each names the run or check that shows it fixed.
        the route.
      - a run record with the ECO's before and after at both levels: the lane's
        in run record signoff-5 (hold -0.103 to +0.050 ns, no marker, and
-       SIGNOFF PASS of lane-44); the top's in run record signoff-6, where it
-       was discarded for four more antenna nets
+       SIGNOFF PASS of lane-44); the top's in run records signoff-6 (discarded
+       for four more antenna nets), signoff-7 (its diode round broke a trunk
+       net) and signoff-8, where the kept ECO left the trunk open and 109
+       markers beside it that the router had not counted. The ECO is skipped
+       at a level with nets of a non-default rule since commit 464ce3d, so
+       the top's last hold and electrical misses stay open
    * - C8
      - 25 of 30 clock trunk nets kept default-width segments where the router
        reached the buffers' pins.

@@ -9,21 +9,22 @@ five supply taps for each rail. It has one supply domain (VDD, 1.2 V nominal),
 three asynchronous clocks and one reset for each clock. The SRAMs' array supply
 is joined to VDD inside the block.
 
-Layout figures below are read from the final database of run signoff-3 (commit
-d82ecd4). Timing figures come from the views that ``make handoff`` wrote from
-that run's build. Port names, modes and register contents are defined in the
+Layout figures below are read from the final database of run signoff-8 (commit
+464ce3d). The clocks' insertion delays still come from the views that ``make
+handoff`` wrote from the build of run signoff-3 (commit d82ecd4), and so do the
+other figures that name that run. Port names, modes and register contents are defined in the
 interface document, and the design in the specification.
 
 
 Outline and pins
 ================
 
-The die of ``mrm_top`` is 3,349.92 x 2,392.74 um with its origin at the lower
-left corner, and its core runs from (20.16, 22.68) to (3,329.76, 2,370.06) um.
+The die of ``mrm_top`` is 3,357.60 x 2,396.52 um with its origin at the lower
+left corner, and its core runs from (20.16, 22.68) to (3,337.44, 2,373.84) um.
 The margin between die and core holds the supply ring. The north edge has no
 signal pin.
 
-.. list-table:: Signal pins (run signoff-3)
+.. list-table:: Signal pins (run signoff-8)
    :header-rows: 1
    :widths: 10 10 8 26 46
 
@@ -35,19 +36,19 @@ signal pin.
    * - west
      - Metal3
      - 328
-     - y 949.20 to 1,361.22
+     - y 952.98 to 1,365.00
      - ``clk``, ``rst_n``, ``test_valid``, ``test_sof``, ``test_data``,
        ``ref_tvalid``, ``ref_tready``, ``ref_tdata``, ``ref_tlast``,
        ``ref_tuser``
    * - east
      - Metal3
      - 119
-     - y 202.02 to 350.70
+     - y 205.80 to 354.48
      - ``res_*``, ``cand_*``
    * - south
      - Metal4
      - 134
-     - x 20.64 to 2,474.40
+     - x 20.64 to 2,595.36
      - ``reg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -57,7 +58,7 @@ by the abstract.
 
 The block routes its signals on Metal1 to TopMetal2, the kit's highest layer,
 and its abstract blocks every routing layer from Metal1 to TopMetal2 over the
-rectangle (0, 0) to (3,349.92, 2,391.56) um. No chip net may therefore cross
+rectangle (0, 0) to (3,357.60, 2,396.52) um. No chip net may therefore cross
 the block on any layer, and chip nets reach it only at its pins and supply
 taps.
 
@@ -71,7 +72,7 @@ TopMetal1. Inside the ring, TopMetal2 straps of 4.0 um at a pitch of 75.6 um
 cross the core, TopMetal1 straps run in the strips and channels, and each
 lane's TopMetal1 supply straps are carried on into the north and south rings.
 
-.. list-table:: Core ring (run signoff-3)
+.. list-table:: Core ring (run signoff-8)
    :header-rows: 1
    :widths: 10 12 18 30 30
 
@@ -83,50 +84,50 @@ lane's TopMetal1 supply straps are carried on into the north and south rings.
    * - VDD
      - south
      - TopMetal2
-     - 0.16 to 3,349.76
+     - 0.16 to 3,357.44
      - 1.18 to 9.68
    * - VDD
      - north
      - TopMetal2
-     - 0.16 to 3,349.76
-     - 2,383.06 to 2,391.56
+     - 0.16 to 3,357.44
+     - 2,386.84 to 2,395.34
    * - VDD
      - west
      - TopMetal1
      - 0.16 to 8.66
-     - 1.18 to 2,391.56
+     - 1.18 to 2,395.34
    * - VDD
      - east
      - TopMetal1
-     - 3,341.26 to 3,349.76
-     - 1.18 to 2,391.56
+     - 3,348.94 to 3,357.44
+     - 1.18 to 2,395.34
    * - VSS
      - south
      - TopMetal2
-     - 10.66 to 3,339.26
+     - 10.66 to 3,346.94
      - 11.68 to 20.18
    * - VSS
      - north
      - TopMetal2
-     - 10.66 to 3,339.26
-     - 2,372.56 to 2,381.06
+     - 10.66 to 3,346.94
+     - 2,376.34 to 2,384.84
    * - VSS
      - west
      - TopMetal1
      - 10.66 to 19.16
-     - 11.68 to 2,381.06
+     - 11.68 to 2,384.84
    * - VSS
      - east
      - TopMetal1
-     - 3,330.76 to 3,339.26
-     - 11.68 to 2,381.06
+     - 3,338.44 to 3,346.94
+     - 11.68 to 2,384.84
 
 The block's only supply pins are its taps, three on the north side and two on
 the south side of each rail's ring. A tap is a TopMetal2 pin of 20 um along the
 ring and the ring's full width, placed at quarters (north) or thirds (south)
 of the ring side's length and on the 5 nm grid.
 
-.. list-table:: Supply taps on TopMetal2 (run signoff-3)
+.. list-table:: Supply taps on TopMetal2 (run signoff-8)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -136,19 +137,19 @@ of the ring side's length and on the 5 nm grid.
      - y (um)
    * - VDD
      - north
-     - 827.56 to 847.56, 1,664.96 to 1,684.96, 2,502.36 to 2,522.36
-     - 2,383.06 to 2,391.56
+     - 829.48 to 849.48, 1,668.80 to 1,688.80, 2,508.12 to 2,528.12
+     - 2,386.84 to 2,395.34
    * - VDD
      - south
-     - 1,106.69 to 1,126.69, 2,223.23 to 2,243.23
+     - 1,109.25 to 1,129.25, 2,228.35 to 2,248.35
      - 1.18 to 9.68
    * - VSS
      - north
-     - 832.81 to 852.81, 1,664.96 to 1,684.96, 2,497.11 to 2,517.11
-     - 2,372.56 to 2,381.06
+     - 834.73 to 854.73, 1,668.80 to 1,688.80, 2,502.87 to 2,522.87
+     - 2,376.34 to 2,384.84
    * - VSS
      - south
-     - 1,110.19 to 1,130.19, 2,219.73 to 2,239.73
+     - 1,112.75 to 1,132.75, 2,224.85 to 2,244.85
      - 11.68 to 20.18
 
 The grid's static drop was analysed with current entering at all five taps of

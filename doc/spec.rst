@@ -1409,20 +1409,19 @@ extracted (run signoff-8, slow, the clock's own latency), the 256 reference
 registers arrive at 3.065 to 3.099 ns and the latest output registers at
 4.220 ns, against a mean of 3.654 ns over the 4,102 registers of ``clk``.
 
-The ECO aligns them on the route's extraction (``flow/eco_clock.tcl``), at a
-level with its own clock lines and only where a port register lies outside
-the window. It aims 0.1 ns inside the window, and judges on the late arrival,
-which carries the late derate and is about 5% stricter than sign-off.
-Registers that arrive early are delayed once at the root of their subtree:
-``sg13g2_buf_8`` delay buffers go ahead of the clock gate above them, or ahead
-of their leaf buffer where no gate is above them, one at a time until the
-group is inside. Registers that arrive late have their leaf buffers fed by a
-line of ``sg13g2_buf_16`` at most 300 um apart, tapped from an earlier point of
-their own path below any clock gate, so that every register keeps its
-enable. The line runs along an L whose corner lies outside the lanes, and
-delay buffers at its start set the group 0.2 ns below the window's top, since
-the line's own wires are not in the estimate. Registers on the clock's falling
-edge are left out.
+An alignment by the ECO was tried in run signoff-8 (commit 3ef2fb8, run record
+signoff-8) and is not in the flow. On the route's extraction it delayed the
+reference registers once at the root of their subtree, with three
+``sg13g2_buf_8`` ahead of their clock gate, and fed the late registers' leaf
+buffers by two lines of ``sg13g2_buf_16`` at most 300 um apart, tapped from an
+earlier point of their own path below any clock gate so that every register
+kept its enable. Its own estimate held the port registers within 3.431 to
+4.126 ns about a mean of 3.845 ns (late arrivals). Sign-off of that ECO read
+0.880 ns of port skew instead, at ``res_data[13]``, which the same ECO had
+given a leaf buffer for its slew, and the ECO's reroute broke the clock
+trunk's routing, so the ECO is skipped at the top since then. A fix at the
+tree itself is open: regional roots for the strips, fed by a trunk of their
+own like the lanes', in place of one H over the whole die.
 
 Clock gating
 ------------

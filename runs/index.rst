@@ -759,6 +759,50 @@ area after placement, and utilization counts cells and macros over the core.
      - no router marker or antenna net; sign-off not run
      - see signoff-7
      - signoff-7
+   * - signoff-8
+     - mrm_top
+     - 912c18f on signoff-7's build, route to sign-off (ECO discarded)
+     - sign-off, 8 threads
+     - +0.033
+     - 0
+     - -0.023
+     - 402
+     - none; SIGNOFF FAIL on slack, clocks, electrical, record
+     - 494,510
+     - signoff-8
+   * - signoff-8
+     - mrm_top
+     - 3ef2fb8, ECO kept (try 3)
+     - sign-off, stopped before DRC
+     - -0.631
+     - see signoff-8
+     - -0.552
+     - 402
+     - clock_trunk_1_net open, 109 markers at trunk nets; SIGNOFF FAIL
+     - see signoff-8
+     - signoff-8
+   * - signoff-8
+     - mrm_lane
+     - 464ce3d, ``make signoff`` on signoff-7's build
+     - sign-off, 8 threads
+     - +0.0755
+     - 0
+     - +0.0494
+     - 1
+     - none; SIGNOFF PASS with the release bars
+     - 334,813
+     - signoff-8
+   * - signoff-8
+     - mrm_top
+     - 464ce3d, ``make signoff`` on signoff-7's build, ECO skipped
+     - sign-off, 8 threads
+     - +0.033
+     - 0
+     - -0.023
+     - 402
+     - none; SIGNOFF FAIL on slack, clocks, electrical, record
+     - 494,510
+     - signoff-8
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -775,4 +819,5 @@ and `signoff-5 <signoff-5.rst>`_ (the lane through the ECO and sign-off, and
 lane-44), `signoff-6 <signoff-6.rst>`_ (both levels to sign-off, with the
 lanes' clock offset set on the built tree), and `signoff-7 <signoff-7.rst>`_
 (a whole run from an empty build, the port registers' clock, and the idle
-clock gating at the lane).
+clock gating at the lane), and `signoff-8 <signoff-8.rst>`_ (the top's
+sign-off on signoff-7's route, the top's ECO and why it is skipped).

@@ -13,25 +13,31 @@ JTAG-controlled memory BIST.
 ![Lane after routing (run signoff-7): the five SRAMs stacked on the west side with the five ports' registers between them, the medians, statistics and apply pipelines in the east half, coloured by unit](runs/pictures/signoff-7_lane.png)
 
 The design is **not signed off**: the lane is, the top is not, and release 1.0
-has not been made. The last whole run, signoff-7 (commit 1ef5394, run record
-signoff-7), built both levels from an empty build folder. `mrm_lane` gives
+has not been made. The last run, signoff-8 (commit 464ce3d, run record
+signoff-8), ran `make signoff` with the release bars on the build of
+signoff-7, redoing the stages whose inputs had changed. `mrm_lane` gives
 **SIGNOFF PASS** with setup +0.0755 ns, hold +0.0494 ns and 45.4 mW, with no
 router marker, antenna net or LVS short, and runs/signoff.csv holds its
-figures. The top now routes with no router marker and no antenna net, and
-once routed and extracted it reads setup +0.128 ns at slow and hold -0.023 ns
-at fast (signoff-6: -0.391 and -0.208 ns). Its ECO stopped on a broken trunk
-net after a diode round, so the top's final database and sign-off were not
-reached, and the top's last sign-off verdict is signoff-6's SIGNOFF FAIL
-(commit f689fd1).
+figures. The top reaches sign-off for the first time since signoff-6: its
+route has no router marker or antenna net, its DRC (with the lanes as black
+boxes), LVS, routing, equivalence, bench, gate-level, power and IR checks
+pass, and setup passes at +0.033 ns. It misses on hold at one endpoint into a
+lane (-0.023 ns at fast), on the spread of the port registers' clock
+(0.589 ns from the mean against 0.5 ns), on clock slew at 10 pins (282 ps
+against 150 ps at typical), and on 2 data-slew and 4 load limits. The ECO that
+would mend the hold and electrical misses is skipped at the top: in
+signoff-8 its reroute broke the clock trunk's routing, which the router did
+not count.
 
-What remains open at the top, with its best figure, is listed in
-`signoff/pending`: the spread of the port registers' clock (0.592 ns from the
-mean against 0.5 ns in signoff-6), clock slew on the east strip's branch,
-setup from `cand_tready`, hold between the top's own registers, and the
-project's checks of idle power (37.9% of full load against 15%), flat timing
-and the clock trunks' width. The idle clock gating of the specification's plan
-is written and passes the function checks, but it does not yet route at the
-lane (run record signoff-7), so it is not on the main line.
+What remains open, with its best figure and cause, is listed in
+`signoff/pending`: at the top the hold, clock and electrical misses above and
+the record row, which waits for a passing run; and the project's checks of
+idle power (38.2% of full load against 15%), flat timing and the clock trunks'
+width. The idle clock gating of the specification's plan is written and passes
+the function checks, but it does not yet route at the lane (run record
+signoff-7), so it is not on the main line. The top's clock tree needs
+regional roots for its strips in place of the tree builder's one H over the
+whole die (specification, section Clock trees).
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. The lane's die is 1,488.48 x 990.36 um (1.474 mm2, 1.50:1)
@@ -41,30 +47,31 @@ need a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Figures come from the run records in `runs/` (the run named in each row). The
-lane's come from the whole run signoff-7 (commit 1ef5394). Every timing figure
+last run is signoff-8 (commit 464ce3d); the lane's layout and figures are
+those of the whole run signoff-7 (commit 1ef5394), which signoff-8 kept. Every timing figure
 rests on the SRAM's Liberty model, and the top is timed with the lane's own
 Liberty views.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-7 | met in RTL simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns in every mode and corner (signoff-7); top -0.523 ns from `cand_tready` at sign-off (signoff-6), +0.128 ns routed and extracted before the ECO in signoff-7; flat -1.460 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO (signoff-7); top -0.208 ns at sign-off (signoff-6), -0.023 ns routed and extracted before the ECO in signoff-7; flat -0.160 ns (signoff-3) | run records signoff-7, signoff-6, signoff-3 | met at the lane, missed at the top |
-| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers 0.592 ns from the mean (signoff-6), spread 3.59 to 5.00 ns about a mean of 3.83 ns on signoff-7's global routes | run records signoff-7, signoff-6 | met at the lane, missed at the top |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns in every mode and corner (signoff-8); top +0.033 ns at sign-off (signoff-8); flat -0.226 ns at `cand_tvalid`, where the flat mean clock arrival moves the port budget (signoff-8) | run record signoff-8 | met at both levels; flat timing missed |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO (signoff-8); top -0.023 ns at fast at one endpoint into a lane, without an ECO (signoff-8); flat -0.054 ns (signoff-8) | run record signoff-8 | met at the lane, missed at the top |
+| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers 0.589 ns from the mean, the reference registers early and the south-east output registers late (signoff-8) | run record signoff-8 | met at the lane, missed at the top |
 | Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-7, `scripts/fit_round_trip.py` | met in RTL simulation |
 | Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-7 | met |
 | Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-7 | Metal5 stays off the cell area, see the specification |
 | Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-7 | met |
 | Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, on the 5 nm grid | floorplan check, run signoff-3 | met |
-| Static IR | 2% a rail, shared between the levels | lane 0.14%, top 0.54% | run signoff-3 | met |
-| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 36.4% (Metal1 at a top cell pin), TopVia2 12.6% | `scripts/em_check.py` on run signoff-3 | met; via limits read per cut |
-| Clock trunks | twice the default width to each lane clock pin | 25 of 30 trunk nets keep a few default-width segments at buffer pins, where the installed router narrows every rule wire at a pin | `scripts/clock_trunk.tcl` on run signoff-3 | missed |
-| Idle power | 15% of full load at most | 37.9% (54.40 of 143.47 mW) | `scripts/idle_power.py` on run signoff-3 | missed; the gating in the RTL does not yet route at the lane |
+| Static IR | 2% a rail, shared between the levels | VDD 0.722% (lane 0.131% + top 0.591%), 0.902% at 1.25 times power | `scripts/ir_report.py` on run signoff-8 | met |
+| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 29.1% (Metal1 at a top cell pin), TopVia2 13.5% | `scripts/em_check.py` on run signoff-8 | met; via limits read per cut |
+| Clock trunks | twice the default width to each lane clock pin | 26 of 31 trunk nets keep a few default-width segments at buffer pins, where the installed router narrows every rule wire at a pin | `scripts/clock_trunk.tcl` on run signoff-8 | missed |
+| Idle power | 15% of full load at most | 38.2% (57.32 of 150.03 mW) | `scripts/idle_power.py` on run signoff-8 | missed; the gating in the RTL does not yet route at the lane |
 | Placed cells | about 77,000 | 94,554 (4 x 17,168 + 25,882, without fill) | final databases of run signoff-3 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
 | Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20) (signoff-7); top 90% and 90% | runs signoff-7, signoff-5 | met |
 | Coverage | 90% of lines and branches | lane 100% and 100% (signoff-7); top 99.692% and 96.507% | runs signoff-7, signoff-5 | met |
-| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short (signoff-7); top: LVS passes with the lanes as black boxes, DRC TM2.b at one jog and M3.b at the clock pin, 134 antenna nets (signoff-6) | run records signoff-7, signoff-6 | met at the lane, missed at the top |
+| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short (signoff-8); top: no router marker or antenna net, DRC and LVS pass with the lanes as black boxes (signoff-8) | run record signoff-8 | met |
 | Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-3 | met |
 
 ## Documents
@@ -115,7 +122,9 @@ OpenROAD-flow-scripts platform files where they are installed
 Each stage writes its database and reports under `build/LEVEL/`. A stage is
 redone when the content of its inputs changes. The ECO stage repairs the
 routed database on its own extraction, routes the changed nets again and keeps
-its result only when it routes as clean as the route. Threads are fixed at eight, so
+its result only when it routes as clean as the route. It is skipped at a level
+with nets of a non-default rule, the top's clock trunk, whose wires the
+incremental router does not respect (run record signoff-8). Threads are fixed at eight, so
 runs repeat exactly. In `make signoff` the lane's sign-off runs beside the
 top's flow.
 
