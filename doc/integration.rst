@@ -228,7 +228,7 @@ sources. Every crossing between them passes a synchronizer inside the block.
 The periods are those at which the block is signed off, with 0.25 ns of setup
 and 0.05 ns of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Clocks and insertion delays in the timing models of run signoff-3
+.. list-table:: Clocks and insertion delays in the timing models of run signoff-8
    :header-rows: 1
    :widths: 12 14 12 20 20 22
 
@@ -241,33 +241,37 @@ and 0.05 ns of hold uncertainty and 5% on-chip variation.
    * - ``clk``
      - 7.518 ns
      - 40 ns
-     - 2.075 to 4.791
-     - 1.394 to 3.058
-     - 1.001 to 2.095
+     - see below
+     - see below
+     - see below
    * - ``reg_clk``
      - 20 ns
      - 40 ns
-     - 0.686 to 0.803
-     - 0.432 to 0.504
-     - 0.291 to 0.339
+     - 0.692 to 0.794
+     - 0.437 to 0.498
+     - 0.304 to 0.335
    * - ``tck``
      - 100 ns
      - 40 ns
-     - 0.679
-     - 0.434
-     - 0.292
+     - 0.702
+     - 0.453
+     - 0.306
    * - lane ``clk``
      - 7.518 ns
      - 40 ns
-     - 1.608 to 2.552
-     - 1.027 to 1.654
-     - 0.698 to 1.154
+     - 1.629 to 2.624
+     - 1.028 to 1.653
+     - 0.696 to 1.124
 
 The insertion delays are the models' minimum and maximum clock tree paths for
-a rising clock. Those of ``clk`` are estimates, since its trees end at the
-SRAMs, whose clock pin loads come from the SRAM's Liberty model. The top's
-models of run signoff-3 were written with lane views that left out the lane's
-wires (see Open items).
+a rising clock. For the top's ``clk`` the models of run signoff-8 give a
+minimum path above the maximum: 2.869 and 1.778 ns at slow, 1.884 and
+1.147 ns at typical, 1.313 and 1.956 ns at fast. The cause is not known (see
+Open items), so no insertion delay of ``clk`` is given here; the top's routed
+database has the top's own registers at 2.96 to 4.23 ns at slow (sign-off's
+clock latencies) and the lanes' registers behind their pins. The figures of
+``clk`` rest on the SRAM's Liberty model and are estimates. The top's models
+of run signoff-8 were written with the current lane views.
 
 
 Resets
@@ -488,8 +492,9 @@ Open items
 ==========
 
 The release figures of the block are those of the run record of the release
-run. The figures in this document come from run signoff-3 and are replaced by
-those of the release run when its views are handed off.
+run. The figures in this document come from run signoff-8 where they name it,
+and from run signoff-3 elsewhere, and are replaced by those of the release run
+when its views are handed off.
 
 The VSS taps lie on the inner ring, behind the VDD ring on the same layer, and
 the abstract blocks TopMetal1 and TopMetal2 over the whole outline. A chip
@@ -497,8 +502,8 @@ supply strap on TopMetal2 can therefore reach the VDD taps from outside the
 die, but not the VSS taps, and the way the chip connects them is still to be
 agreed.
 
-The top's timing models of run signoff-3 were written with the lane views of
-that run, which left out the lane's wires (a lane ``clk`` pin of 16.3 fF,
-against 162.5 fF in the lane's hand-off model). The top's models, its final report and
-its insertion delays change once the top is built with the current lane
-views.
+The top's timing models of run signoff-8 give ``clk`` a minimum clock tree
+path above its maximum at slow and typical (2.869 against 1.778 ns at slow),
+which an integrator cannot use as a window. They were written by
+``write_timing_model`` in one session a corner, like the lane's, whose paths
+are in order. Why the top's are not has not been found.

@@ -203,6 +203,25 @@ counts as failed::
      - 6 pins over 300 fF
      - 4 pins over 300 fF, 2 over the data slew limit
 
+The project's checks on this run: 21 passed and 3 failed, each a listed
+miss in ``signoff/pending``::
+
+    FAIL flat-timing: setup -0.226 ns at slow at cand_tvalid; hold -0.054 ns at fast at u_lane1/u_ingest.ref_beat[18]
+    FAIL idle 57.3188 mW of 150.0281 mW at full load, 38.2% (at most 15%)
+    clock trunk check: 5 passed, 26 failed
+    PASS VDD mrm_lane + mrm_top at 1.25x: 0.164% + 0.739% = 0.902%, limit 2.0%
+    worst wire segment: Metal1 ..., 29.1% (EM, at 1.25 times power); worst via: TopVia2, 13.5%
+
+In flat timing, the top's input budgets count from the mean clock arrival of
+the flat netlist, whose registers include the lanes', 4.096 ns at slow against
+the top's own 3.654 ns, so the path from ``cand_tready`` to ``cand_tvalid``
+reads 0.26 ns worse there than at the top's sign-off. The hand-off was built
+and read back: every view of both levels passed its read-back, and the
+hand-off netlists with their SPEF gave the final reports' worst slacks to the
+picosecond (top: setup 0.128 ns at slow in the functional mode, hold
+-0.023 ns at fast). Its manifest names commit 185c757, the commit of this
+record, on which ``make handoff`` ran; the flow's files are those of 464ce3d.
+
 .. figure:: pictures/signoff-7_top.png
 
    The top of signoff-8 is signoff-7's routed top, drawn the same: the lanes
