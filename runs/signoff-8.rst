@@ -4,21 +4,24 @@ signoff-8: the top's sign-off on signoff-7's route, and its ECO
 
 signoff-7 routed the top with no router marker and no antenna net, but its
 ECO stopped on a broken trunk net, so the top's sign-off was not reached. This
-run starts from signoff-7's build on the same machine, in two steps.
+run starts from signoff-7's build on the same machine, at eight threads
+throughout, in three steps. The stages of both levels up to the route are
+those of signoff-7 in every step.
 
-1. The top's sign-off on signoff-7's route. The ECO stage's finish of commit
-   912c18f discards an ECO whose diode round fails, so the routed database
-   went on to the final stage, the GDS and ``signoff run`` (commit 912c18f).
-   The project's checks were run on that sign-off as well.
+1. The top's sign-off on signoff-7's route (commit 912c18f). The ECO stage's
+   finish discards an ECO whose diode round fails, so the routed database
+   went on to the final stage, the GDS and ``signoff run``. The project's
+   checks were run on that sign-off as well.
 2. A new ECO at the top, written from what that sign-off reported (commit
-   3ef2fb8), and then ``make signoff`` at eight threads on that commit. The
+   3ef2fb8), tried three times by hand with the commit's scripts as the stage
+   runs them. The third was kept, its stamp set from the same inputs, and
+   ``make signoff`` took it to sign-off, where the run was stopped once the
+   top's verdict was clear.
+3. ``make signoff`` on commit 464ce3d, which skips the ECO at the top. The
    content stamps redid the stages whose inputs had changed: the ECO of both
-   levels, and after it the top's final stage, GDS and sign-off, the lane's
-   sign-off, the project's checks and the hand-off. The lane's ECO came out
-   byte for byte the same, so its final database and views stood. The top's
-   ECO was run by hand with the commit's scripts at eight threads, as the
-   stage runs them, and its stamp set from the same inputs; the stages of
-   both levels up to the route are those of signoff-7.
+   levels, the top's final stage and GDS, both sign-offs, the project's checks
+   and the hand-off. The lane's ECO came out byte for byte the same in steps 2
+   and 3, so its final database and views stood.
 
 Step 1: sign-off of signoff-7's route
 =====================================
@@ -63,7 +66,7 @@ registers of ``clk`` (3.654 ns), and nine output and packer registers 0.55 to
 Step 2: the ECO
 ===============
 
-The ECO (``flow/eco.tcl``, ``flow/eco_clock.tcl``) now also
+The ECO of commit 3ef2fb8 (its ``flow/eco.tcl`` and ``flow/eco_clock.tcl``) also
 
 * gives a leaf buffer to every clock sink over the slew target at slow, not
   only to sinks on branch nets: 21 at the top (the lane's two are the same as
