@@ -139,6 +139,24 @@ foreach round {1 2} {
   legalize_and_route
 }
 
+# the later rounds route every net again and move some onto other layers: in signoff-10 a repeater net to
+# a lane's reference pin came out of its last global route with 736 um on Metal5, estimated at about 279 fF
+# against the repair's target of 219 fF, and was extracted at 310.4 fF. so the electrical repair runs once
+# more on the last routes, with the same layer figures, and the nets that it buffers are routed again
+if {[info exists electrical_layer_rc] && !$congested} {
+  estimate_parasitics -global_routing
+  set_electrical_layer_rc
+  estimate_parasitics -global_routing
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  repair_design_all
+  scale_corner_rc
+  set electrical_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+  puts "electrical repair on the last global routes: $electrical_cells cells"
+  if {$electrical_cells > 0} {
+    legalize_and_route
+  }
+}
+
 # a long run on one layer into a gate breaks the antenna rule before the diodes' layer is built: the route
 # of signoff-9 left one 290 um Metal2 run into a buffer at 219.33 against 200, whose diodes the detailed
 # router had joined through Metal3. a jumper to the layer above splits such runs on the global routes, and
