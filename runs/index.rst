@@ -847,6 +847,28 @@ area after placement, and utilization counts cells and macros over the core.
      - 3 trunk nets open, 300 spacing markers, no antenna net; SIGNOFF FAIL
      - 496,410
      - signoff-10
+   * - signoff-11a
+     - mrm_lane
+     - b0b838b, from an empty build
+     - sign-off with the release bars, 8 threads
+     - +0.0755
+     - 0
+     - +0.0494
+     - 1
+     - none; SIGNOFF PASS
+     - 334,813
+     - signoff-11
+   * - signoff-11b
+     - mrm_top
+     - b0b838b, from an empty build
+     - sign-off, 8 threads
+     - +0.532
+     - 0
+     - +0.040
+     - 685
+     - none; every item passes, then SIGNOFF PASS with the record written
+     - 498,697
+     - signoff-11
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -867,4 +889,5 @@ clock gating at the lane), and `signoff-8 <signoff-8.rst>`_ (the top's
 sign-off on signoff-7's route, the top's ECO and why it is skipped), and
 `signoff-9 <signoff-9.rst>`_ (the top's clock in regions), and
 `signoff-10 <signoff-10.rst>`_ (the top's loads and antennas on the global
-routes, and the router's markers beside a trunk).
+routes, and the router's markers beside a trunk), and
+`signoff-11 <signoff-11.rst>`_ (both levels from an empty build to sign-off).
