@@ -113,8 +113,11 @@ Flat timing's hold misses are smaller than in signoff-9 (-0.172 and
 first register, whose budget counts from the flat netlist's mean clock arrival.
 Idle power is unchanged (38.2%): each lane reads 10.9 of 29.8 mW while idle.
 28 of the 29 trunk nets keep default-width segments at buffer pins. These three
-stay in ``signoff/pending``. The scan and netlist BIST checks and the hand-off
-had not finished when this record was written.
+stay in ``signoff/pending``. The other checks pass, the scan shift through
+every chain and the BIST of all 20 macros on the final netlists among them,
+and the hand-off and its read-back check pass::
+
+    handoff-check: all 5 steps passed
 
 Record and release bars
 =======================
@@ -140,3 +143,9 @@ its top reached the tree (12 core delay buffers, interface +0.386 ns) and the
 global routes (overflow 759, setup +0.214 ns, hold +0.077 ns). Its route could
 not be finished and signed off within the session, so the change is not on the
 main line and idle power stays a listed miss.
+
+The top's sign-off with the release bars then compared its figures with that
+record::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mrm_top: 31 passed; not applicable: frozen, rebuilt, faults
