@@ -277,12 +277,15 @@ record closure-1). Each names the run or check that shows it fixed.
        signoff-9 with 20%, and since run signoff-10 with 27% and, on the
        global routes, Metal5 at the extraction's capacitance per um
        (1.92e-4 pF/um against the platform's 0.857e-4, fitted by
-       ``scripts/wire_rc_fit.py``).
+       ``scripts/wire_rc_fit.py``). Since run signoff-11 the repair runs once
+       more on the last global routes, which had moved the last such net onto
+       Metal5.
      - the top's ``electrical`` check, and the first global route's overflow
        before and after; still open in run signoff-9 on four repeaters that
        drive 1.1 mm of the channels to ``u_lane1``'s reference pins (350.8 fF
        at slow, first global route overflow 514 against 402 with 10%), and in
-       run signoff-10 on one of them (310.4 fF, first overflow 639)
+       run signoff-10 on one of them (310.4 fF, first overflow 639); met in run
+       signoff-11 (worst 257.2 fF, global route overflow 685)
    * - C7
      - The flow had no ECO stage, so the last misses of a routed database
        could not be repaired.
