@@ -48,12 +48,12 @@
       "+test=trail_past +trail=144",
       "+test=cand,idle_stall +seed=7",
       "+test=tiles,idle_restart",
-      "+test=tiles_dzero",
-      "+test=reset_core",
+      "+test=tiles_dzero,idle_references_ahead",
+      "+test=reset_core,idle_reset",
       "+test=reset_reg,idle_register",
       "+test=reset_tap",
       "+test=bist,idle_bist",
-      "+test=bist_rules"
+      "+test=bist_rules,idle_disable"
     ]
   },
   "spec": "doc/spec.rst",

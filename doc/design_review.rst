@@ -314,14 +314,16 @@ record closure-1). Each names the run or check that shows it fixed.
        registers, the lanes' ungated registers and the top's trees stay
        clocked while the camera is stopped.
      - serious
-     - Idle clock gates in the RTL: a coarse gate behind each lane's clock
-       pin, held open by the lane's boundary registers and its pending work,
-       and gates on the top's solver, residual, packer, register bank and
-       BIST sequencer, enabled for 768 cycles after the last test beat. The
-       plan was reviewed before the RTL (I1 to I4). Open: the change is not
-       in the layout yet (I3). Built at the lane beside run signoff-7, it
-       overflowed the global routes by 23 in port 4's channel and the router
-       was stopped with 133 to 293 markers in its last iterations.
+     - Idle clock gates in the RTL. The first plan put a coarse gate behind
+       each lane's clock pin, held open by the lane's boundary registers and
+       its pending work, and gates on the top's solver, residual, packer,
+       register bank and BIST sequencer, reviewed before the RTL (I1 to I4).
+       Built at the lane beside run signoff-7, it overflowed the global
+       routes by 23 in port 4's channel and the router was stopped with 133
+       to 293 markers in its last iterations, so it was not taken. The lanes'
+       clock is now stopped at the top instead, by one gate at the head of
+       the trunk, and the lanes' layout is kept (specification, "Lanes' idle
+       gate"). That plan was reviewed before its layout (I5 to I10).
      - ``scripts/idle_power.py`` at most 15%; bench, coverage and mutants
    * - I1
      - A gate on each port's read registers, which the lane's gate already
@@ -363,6 +365,63 @@ record closure-1). Each names the run or check that shows it fixed.
        ``idle_register``, ``idle_bist`` and ``idle_stall``, which pass on the
        RTL with and without the gates, and each of which fails with one of
        those enable terms removed
+   * - I5
+     - The lanes' gate, enabled while any lane's ``bist_ready`` is low,
+       never closes in a stage turnaround where the reference stream runs
+       on until the interlock holds it: a lane with reference words stored
+       beyond the last completed test band is not idle, so idle power stays
+       near 38%. The workload's idle tail ends both streams together and
+       would not show it.
+     - serious
+     - A lane that is not idle counts as busy only for 700 cycles after
+       the last test beat or restart, past the 640 cycles in which a band's
+       passes end; after that it can only be waiting.
+     - ``idle_references_ahead``, which checks that the lanes' clock stops
+       with references held by the interlock
+   * - I6
+     - The lanes' four-slot cycle stops with them, so ``idle_restart``, which
+       restarts the camera in each phase of the bench's cycle count, no
+       longer meets each of the lanes' slot phases.
+     - minor
+     - The specification states that after a stop the lanes resume in the
+       slot after their last and that the schedule does not depend on the
+       phase.
+     - open: no test sets the lanes' slot phase at a restart, since the
+       bench reads only ports and the lanes' pins
+   * - I7
+     - In scan capture (``scan_en`` low, ``test_mode`` high) the lanes are
+       clocked only if the pattern loads ``lane_clock_on`` with 1.
+     - minor
+     - Stated in the integration notes under test mode and scan, as for
+       every other clock gate, whose test enable is ``scan_en``.
+     - integration notes
+   * - I8
+     - The gate adds its delay to the lanes' insertion, and the tree stage's
+       rule that moves a gate beside its single load would take it up to
+       300 um from the port, behind a long wire from the port's driver. At
+       the tree the lanes' offset then wanted more than the 10 core delay
+       buffers allowed.
+     - minor
+     - The gate stands beside the port and drives a trunk buffer placed
+       beside it; the delay lines may take up to 14 buffers.
+     - the tree's and global routes' offset reports and the sign-off's
+       gating check (run record signoff-11)
+   * - I9
+     - The idle tests pass on the design with and without the gate, and none
+       shows that the lanes' clock had stopped before the event under test.
+     - minor
+     - Each idle test checks that no edge reaches the lanes' clock pins over
+       16 cycles after its quiet wait; new tests cover a core reset and a
+       disable inside a band while the lanes are stopped.
+     - the idle tests, ``idle_references_ahead`` and the new reset and
+       disable tests, each seen to fail on a copy of the design with the
+       gate held open or its enable one edge late
+   * - I10
+     - The comment and the specification disagreed on the number of quiet
+       cycles, and the gate's timing budget was overstated.
+     - minor
+     - The specification gives 32 edges and a gating check of about 3 ns.
+     - the specification
    * - C10
      - Flat timing across the hierarchy missed in shift mode on the old reset
        bound.

@@ -382,7 +382,9 @@ chain shifts on the rising edge of its own domain's clock at the tester's
 40 ns. In test mode the macros are disabled, each read register captures a
 bypass word of the macro's inputs, and every clock gate is enabled by
 ``scan_en``. Capture runs with ``scan_en`` = 0 and ``test_mode`` = 1, and no
-mode of the block times it.
+mode of the block times it. In capture the clock gates follow their enables,
+which are scanned registers; the four lanes capture only in a pattern that
+loads the top's ``lane_clock_on`` with 1.
 
 ``make handoff`` writes the chain table of each level as
 ``LEVEL_scan_chains.csv``, traced through the scan flops' data and enable pins

@@ -1471,9 +1471,74 @@ test enable is ``scan_en``.
 Each lane also has a coarse gate on its pass datapath (the medians, the
 statistics pipeline and the apply pipeline). It runs while a statistics or apply
 pass is active and for 15 cycles after the last read of a pass is issued, which
-covers the last sum beat and the last residual word. With the camera stopped,
-only the input stage, control and registers are clocked. Idle standard-cell
-power must be at most 15% of full load.
+covers the last sum beat and the last residual word. Idle standard-cell power
+must be at most 15% of full load.
+
+Lanes' idle gate
+~~~~~~~~~~~~~~~~
+
+With the coarse gates alone, the camera stopped left 38.3% of full load (run
+record signoff-9): the lanes' trees, their ports' read registers and every
+lane register outside the pass datapath stay clocked, 43.7 of the 57.5 mW. So
+the top stops the four lanes' clock while they have nothing to do.
+
+``u_lane_clock_gate`` (an ``mrm_clock_gate``) heads the trunk to the four lane
+clock pins, behind the trunk's delay line; its test enable is ``scan_en``, so
+the chains through the lanes shift. Its enable is a register of the top,
+``lane_clock_on``, on the ungated clock. The lanes are busy while any of these
+holds:
+
+* the input stage forwards a test beat, a reference beat or a restart to the
+  lanes at the next edge (the inputs of the registers ``lane_test_valid``,
+  ``lane_ref_valid`` and ``lane_restart``);
+* the memory test is out of its idle state (``bist_hold``, from the start
+  check through the drain);
+* a lane is not idle by its own ``bist_ready`` (a band waiting or in a pass,
+  or reference words stored beyond the last completed test band), and fewer
+  than 700 cycles have passed since the last test beat or restart was
+  forwarded.
+
+The enable is set at the edge after a busy cycle and cleared after 32 edges
+without one. A lane that is not idle 700 cycles after its last test beat can
+only be waiting: a band's passes end at most 640 cycles after its last test
+beat (the word's write 6, the apply start 98, 128 apply reads one every four
+cycles, and the drain of 16), and a reference beat starts no pass. So
+references stored ahead of the camera, or a band left partial by a disable, do
+not keep the lanes clocked. Core reset sets the enable, and the lanes' own
+reset synchronisers see the clock; the lanes report idle three edges after the
+reset and stop 32 edges later.
+
+The gate adds no cycle to any transfer:
+
+* A beat that the input stage takes at edge n is forwarded to the lanes at edge
+  n + 1, and the lanes take it at edge n + 2. The beat is seen between edges n
+  and n + 1, so the enable is set at edge n + 1 and the gate passes edge n + 2.
+* The memory test clears the lanes' compare state 16 edges after its start
+  check begins and starts the march at the next edge, both well after the
+  enable.
+* While the lanes are stopped their state does not change, and their outputs
+  hold what a waiting lane gives: no residual, sum or underrun strobe, and
+  ``in_ref_ready`` and ``bist_ready`` as they were. A reference beat passes the
+  input stage and wakes the lanes as a test beat does, and the memory test's
+  start check reads the same ``bist_ready`` as if the lanes ran.
+* Register writes reach the lanes only as the threshold level, which they read
+  in a pass.
+
+The lanes' four-slot cycle stops with them, so after a stop the lanes resume in
+the slot that follows their last, whatever the phase of the camera stream. The
+schedule does not depend on that phase.
+
+The top's own registers are not gated this way: the input stage, the register
+port's core side and the memory test's start must catch their first event,
+and the top's share of idle power was 13.8 of 31.1 mW in run signoff-9. With
+the lanes stopped, idle power is estimated at the top's 13.8 mW and the lanes'
+leakage, about 9% of full load. The figure is the idle-power check's on the
+release run.
+
+The enable's path is timed like any other. The register is on the top's own
+tree, about 4.4 ns after the port at slow, and the gate stands near the port
+beside the trunk's first buffer, about 1 ns after it, so the gating check has
+about 3 ns.
 
 
 Targets

@@ -105,6 +105,12 @@ proc balance_lane_clock {estimate report} {
   if {$core_load eq "NULL" || $lane_load eq "NULL"} {
     fail "the clock's root and trunk are not where the tree left them"
   }
+  # the lanes' idle gate, where one heads the trunk, takes the line
+  foreach iterm [[$lane_load getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::clock_gate_cells} {
+      set lane_load [[$iterm getInst] findITerm CLK]
+    }
+  }
   fill_delay_line clock_extra
   fill_delay_line clock_delay
   set handle [open $report w]

@@ -200,7 +200,7 @@ proc build_clock_regions {clock_net} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] in $::clock_gate_cells} {
       set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL"} {
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
         lappend nets $gated
       }
     }

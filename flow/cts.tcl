@@ -26,6 +26,22 @@ if {[info exists clock_trunk_buffer]} {
       [$inst findITerm clk] disconnect
     }
   }
+
+  # the lanes' idle gate heads the trunk, so it leaves the port's net too
+  set lane_gate NULL
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_gate_cells} {
+      set lane_gate [$iterm getInst]
+    }
+  }
+  if {$lane_gate ne "NULL"} {
+    set lane_gate_net $clock_net
+    set clock_net [[$lane_gate findITerm CLK] getNet]
+    [$lane_gate findITerm CLK] disconnect
+    if {[llength [$clock_net getBTerms]] == 0} {
+      fail "the lanes' clock gate is not on the clock port's net"
+    }
+  }
 }
 
 # the top's own registers in regions under a spine from the port (flow/clock_regions.tcl)
@@ -123,7 +139,14 @@ if {[info exists clock_trunk_buffer]} {
   # arms run in the horizontal channel to the north lanes' pins and in the south strip to the south lanes'
   # pins, so that the four paths have the same buffers and lengths within 90 um. the delay lines ahead of
   # the trunk and of the core's root are set once the tree is timed
-  set centre [add_wire $clock_net [list [list $port_x $port_y] [list $port_x $channel_y] [list $channel_x $channel_y] \
+  set trunk_net $clock_net
+  if {$lane_gate ne "NULL"} {
+    $lane_gate setLocation [expr {round($port_x)}] [expr {round($port_y)}]
+    $lane_gate setPlacementStatus PLACED
+    [$lane_gate findITerm CLK] connect $clock_net
+    set trunk_net [add_buffer clock_trunk $clock_trunk_buffer $lane_gate_net $port_x $port_y]
+  }
+  set centre [add_wire $trunk_net [list [list $port_x $port_y] [list $port_x $channel_y] [list $channel_x $channel_y] \
     [list $channel_x $centre_y]]]
   dict for {pin_y row} $rows {
     set branch [add_wire $centre [list [list $channel_x $centre_y] [list $channel_x $pin_y]]]

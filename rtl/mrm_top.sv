@@ -64,6 +64,17 @@ module mrm_top (
   logic [15:0]   lane_scan_out;
 
   logic          test_active;
+  // the lanes' clock stops after this many cycles with nothing for them
+  localparam logic [4:0] LANE_QUIET_LAST = 5'd31;
+  // a band's passes end within 640 cycles of its last test beat
+  localparam logic [9:0] LANE_PASS_LAST = 10'd700;
+  logic          lane_test_wake;
+  logic          lane_ref_wake;
+  logic          lane_busy;
+  logic [9:0]    lane_pass_time;
+  logic [4:0]    lane_quiet;
+  logic          lane_clock_on;
+  logic          lane_clk;
   logic          framing_error;
   logic          enable;
   logic [7:0]    threshold;
@@ -145,12 +156,46 @@ module mrm_top (
     .lane_ref_sof(lane_ref_sof),
     .lane_ref_data(lane_ref_data),
     .test_active(test_active),
-    .framing_error(framing_error)
+    .framing_error(framing_error),
+    .lane_test_wake(lane_test_wake),
+    .lane_ref_wake(lane_ref_wake)
+  );
+
+  // idle clock gate of the four lanes. a lane that is not idle only waits once its last pass has ended,
+  // such as with references stored ahead of the camera, so it is stopped then too
+  assign lane_busy = lane_test_wake | lane_ref_wake | bist_hold
+                     | (!(&lane_bist_ready) & (lane_pass_time != LANE_PASS_LAST));
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_pass_time <= '0;
+      lane_quiet <= '0;
+      lane_clock_on <= 1'b1;
+    end else begin
+      if (lane_test_wake) begin
+        lane_pass_time <= '0;
+      end else if (lane_pass_time != LANE_PASS_LAST) begin
+        lane_pass_time <= lane_pass_time + 10'd1;
+      end
+      if (lane_busy) begin
+        lane_quiet <= '0;
+      end else if (lane_quiet != LANE_QUIET_LAST) begin
+        lane_quiet <= lane_quiet + 5'd1;
+      end
+      lane_clock_on <= lane_busy | (lane_quiet != LANE_QUIET_LAST);
+    end
+  end
+
+  mrm_clock_gate u_lane_clock_gate (
+    .clk(clk),
+    .enable(lane_clock_on),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
   );
 
   // lanes
   mrm_lane u_lane0 (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -189,7 +234,7 @@ module mrm_top (
   );
 
   mrm_lane u_lane1 (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -228,7 +273,7 @@ module mrm_top (
   );
 
   mrm_lane u_lane2 (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -267,7 +312,7 @@ module mrm_top (
   );
 
   mrm_lane u_lane3 (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),

@@ -22,7 +22,9 @@ module top_input (
   output logic         lane_ref_sof,
   output logic [255:0] lane_ref_data,
   output logic         test_active,
-  output logic         framing_error
+  output logic         framing_error,
+  output logic         lane_test_wake,
+  output logic         lane_ref_wake
 );
 
   logic         test_valid_q;
@@ -144,6 +146,10 @@ module top_input (
       end
     end
   end
+
+  // a beat or a restart reaches the lanes at the next clock edge
+  assign lane_test_wake = test_active | (enable & !enable_q);
+  assign lane_ref_wake = ref_pass;
 
   // distribution to the lanes
   always_ff @(posedge clk or negedge rst_n) begin

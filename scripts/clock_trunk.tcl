@@ -85,6 +85,10 @@ foreach inst $targets {
     set inputs [lmap term [$driver getITerms] {
       expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}
     }]
+    # a clock gate in the trunk is followed through its clock pin
+    if {[$driver findITerm GCLK] ne "NULL" && [$driver findITerm CLK] ne "NULL"} {
+      set inputs [list [[$driver findITerm CLK] getNet]]
+    }
     if {[llength $inputs] != 1} {
       set stop "[$driver getName] ([[$driver getMaster] getName]) has [llength $inputs] connected inputs"
       break

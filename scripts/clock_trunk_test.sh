@@ -28,6 +28,7 @@ run_case() {
 }
 
 run_case good pass ""
+run_case gated pass ""
 run_case narrow fail "trunk net trunk: 1 of 4 segments"
 run_case unrouted fail "trunk net clk: no wires"
 

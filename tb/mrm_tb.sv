@@ -1800,6 +1800,105 @@ module mrm_tb;
     check_reg(REG_STATUS, 32'h17F, 32'h40, "STATUS after a stall across idle with the fifo full");
   endtask
 
+  task automatic test_idle_references_ahead();
+    int ahead;
+    int stopped_at;
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    arm();
+
+    // the camera stops after frame 0 while the references run on, to the end of band 0 of frame 1,
+    // then on through frame 1 into frame 2 until the interlock holds them
+    for (int held = 0; held < 2; held++) begin
+      ahead = held ? 2 * beats_per_frame : beats_per_frame / 2;
+      expect_frames(0, 2 + held);
+      start_streams(0, beats_per_frame, 0, 0, beats_per_frame + ahead, 0);
+      while (ref_sent < ref_count && ref_held == 0)
+        @(negedge clk);
+      stopped_at = ref_sent;
+      $display("reference stream stopped at beat %0d, %0d beats ahead of the camera", stopped_at, stopped_at - cam_sent);
+      if (held && (stopped_at < 2 * beats_per_frame - 8 || stopped_at > 2 * beats_per_frame + 3))
+        fail($sformatf("reference stream held at beat %0d, expected %0d to %0d", stopped_at, 2 * beats_per_frame - 8,
+                       2 * beats_per_frame + 3));
+      if (!held && ref_held != 0)
+        fail($sformatf("reference stream held at beat %0d, before its end at beat %0d", stopped_at, ref_count));
+      repeat (1000) @(negedge clk);
+      if (ref_sent != stopped_at || (held && ref_tready))
+        fail($sformatf("reference stream at beat %0d with ref_tready %b, held at beat %0d", ref_sent, ref_tready, stopped_at));
+
+      // the camera restarts with frame 1, and the references go on with it
+      cam_count = (2 + held) * beats_per_frame;
+      ref_count = (2 + held) * beats_per_frame;
+      wait_streams();
+      wait_drain();
+    end
+    check_clean(5 * bands_per_frame, -1);
+  endtask
+
+  task automatic test_idle_reset();
+    logic [31:0] value;
+    bit done;
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    arm();
+    run_frames(0, 1, 0, 0);
+
+    // a core reset from idle
+    wait_quiet(IDLE_CYCLES);
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    armed = 1'b0;
+    expect_nothing();
+    watch_core_reset = 1'b1;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    watch_core_reset = 1'b0;
+
+    // access right after the release, then a frame
+    reg_access(1'b1, REG_THRESHOLD, case_threshold, 1'b0, value, done);
+    if (!done)
+      fail("register write right after a core reset from idle not acknowledged");
+    check_reg(REG_THRESHOLD, 32'hFF, case_threshold, "THRESHOLD written right after a core reset from idle");
+    check_reset_values();
+    wait_quiet(IDLE_CYCLES);
+    reg_write(REG_DTHRESHOLD, case_dthreshold);
+    arm();
+    run_frames(1, 1, 0, 0);
+    check_clean(bands_per_frame, -1);
+  endtask
+
+  task automatic test_idle_disable();
+    int disabled_at;
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    arm();
+
+    // enable falls early in band 1, before band 0 is applied: band 0 is still processed and sent, the
+    // partial band 1 sends nothing and is discarded at the re-arm
+    expect_nothing();
+    expect_bands(0, 0, 1);
+    start_streams(0, beats_per_frame, 0, 0, beats_per_frame, 0);
+    while (cam_sent < 4 * BEATS_PER_LINE + 16)
+      @(negedge clk);
+    reg_write(REG_CTRL, 32'd0);
+    armed = 1'b0;
+    disabled_at = cam_sent;
+    if (disabled_at >= 8 * BEATS_PER_LINE)
+      fail($sformatf("CTRL.enable written 0 at camera beat %0d, after band 1", disabled_at));
+    while (cam_sent < cam_count)
+      @(negedge clk);
+    stop_streams();
+    wait_drain();
+    wait_quiet(IDLE_CYCLES);
+    check_reg(REG_CTRL, 32'h1, 32'h0, "CTRL after a disable inside a band");
+    check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd1, "BAND_COUNT after a disable inside band 1");
+
+    arm();
+    run_frames(1, 1, 0, 0);
+    check_clean(1 + bands_per_frame, -1);
+  endtask
+
   // watchdog, 450 us for each test of the run
   int test_count;
 
@@ -1859,6 +1958,9 @@ module mrm_tb;
       "idle_register": test_idle_register();
       "idle_bist": test_idle_bist();
       "idle_stall": test_idle_stall();
+      "idle_references_ahead": test_idle_references_ahead();
+      "idle_reset": test_idle_reset();
+      "idle_disable": test_idle_disable();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -99,7 +99,9 @@ set clock_trunk_spacing 300
 # registers by the length that gives the paths between them the most slack (flow/clock_balance.tcl)
 set clock_core_delay {sg13g2_buf_16}
 set clock_delay_cell sg13g2_buf_8
-set clock_delay_max 10
+# the lanes' idle gate at the head of the trunk brings the lanes' pins about 0.26 ns later, and at the
+# tree the best line was then the longest of 10, ahead of the core's root
+set clock_delay_max 14
 # the top's own registers in regions of at most this size (um), each under its own root buffer on a spine
 # from the port (flow/clock_regions.tcl); the regions' means are set level by delay cells, taken at this
 # delay (ns) each at slow, and a clock gate above port registers that come earlier than the mean of all the
