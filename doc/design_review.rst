@@ -376,8 +376,10 @@ record closure-1). Each names the run or check that shows it fixed.
      - A lane that is not idle counts as busy only for 700 cycles after
        the last test beat or restart, past the 640 cycles in which a band's
        passes end; after that it can only be waiting.
-     - ``idle_references_ahead``, which checks that the lanes' clock stops
-       with references held by the interlock
+     - ``idle_references_ahead`` checks the results with references held
+       by the interlock. That the lanes' clock stops there is open: the
+       bench may read only the design's ports (sign-off's bench rule), and
+       the idle-power check's workload ends both streams together
    * - I6
      - The lanes' four-slot cycle stops with them, so ``idle_restart``, which
        restarts the camera in each phase of the bench's cycle count, no
@@ -387,7 +389,7 @@ record closure-1). Each names the run or check that shows it fixed.
        slot after their last and that the schedule does not depend on the
        phase.
      - open: no test sets the lanes' slot phase at a restart, since the
-       bench reads only ports and the lanes' pins
+       bench reads only the design's ports
    * - I7
      - In scan capture (``scan_en`` low, ``test_mode`` high) the lanes are
        clocked only if the pattern loads ``lane_clock_on`` with 1.
@@ -410,12 +412,14 @@ record closure-1). Each names the run or check that shows it fixed.
      - The idle tests pass on the design with and without the gate, and none
        shows that the lanes' clock had stopped before the event under test.
      - minor
-     - Each idle test checks that no edge reaches the lanes' clock pins over
-       16 cycles after its quiet wait; new tests cover a core reset and a
-       disable inside a band while the lanes are stopped.
-     - the idle tests, ``idle_references_ahead`` and the new reset and
-       disable tests, each seen to fail on a copy of the design with the
-       gate held open or its enable one edge late
+     - New tests cover a core reset and a disable inside a band from idle.
+       A count of edges at the lanes' clock pins was written into the idle
+       tests and taken out again, since the bench may read only the design's
+       ports (sign-off's bench rule).
+     - open: no test of the bench shows the lanes' clock stopped before the
+       event under test; the idle-power check on the final netlists measures
+       the stop in the workload's idle tail, and two mutants of the gate's
+       enable that keep the clock running longer survive
    * - I10
      - The comment and the specification disagreed on the number of quiet
        cycles, and the gate's timing budget was overstated.
