@@ -13,18 +13,23 @@ set stage_name eco
 set block [ord::get_db_block]
 
 # the incremental detailed router does not hold rerouted nets away from the wider wires of the nets with a
-# non-default rule, the top's clock trunk. in signoff-8 the top's ECO routed to no marker by the router's own
+# non-default rule, the top's clock trunk: in signoff-8 the top's ECO routed to no marker by the router's own
 # count, but sign-off found clock_trunk_1_net open and 109 spacing, short and area markers at trunk nets
-# where the ECO's nets ran beside them (run record signoff-8), so at such a level the route stands
-set rule_nets [llength [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? $net : [continue]}}]]
-if {$rule_nets > 0} {
-  set handle [open [report_file eco.rpt] w]
-  puts $handle "ECO skipped: $rule_nets nets with a non-default rule, which the incremental router does not respect"
-  puts $handle "ECO discarded, the routed database stands"
-  close $handle
-  puts "FLOW WARNING: the ECO is skipped at a level with nets of a non-default rule"
-  exit 0
+# where the ECO's nets ran beside them (run record signoff-8). such nets are held while the changed nets are
+# routed (hold_nets in flow/load.tcl): their shapes become obstructions and their wires are given back
+# unchanged. a net of the rule that the repair touches cannot be held, and the ECO is then discarded
+set rule_nets [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
+
+# at a level with hardened blocks, a chain's scan input reaches the level's first scan flop with a hold
+# budget that counts from the mean clock arrival of the level's own registers. the chip's netlist, flat,
+# takes that mean over the blocks' registers as well, which the lanes' earlier clock sets 0.17 ns earlier at
+# slow, and the flat check read -0.068 ns of hold at slow on scan_in[22] where the level's own sign-off read
+# +0.06 ns (signoff-11). the ECO holds the scan inputs' paths to this much more than its hold margin (ns), as
+# a tightening of the repair alone: sign-off's constraints are unchanged
+if {[info exists scan_input_hold_margin]} {
+  set_min_delay $scan_input_hold_margin -from [get_ports scan_in*]
 }
+
 # a driver over the library's slew limit that has no stronger variant drives its net through this buffer
 set eco_slew_buffer sg13g2_buf_4
 
@@ -274,6 +279,25 @@ set handle [open [report_file eco.rpt] w]
 puts $handle [slack_line "routed, extracted" $before]
 puts $handle "clock sinks given a leaf buffer: [llength $sinks]"
 puts $handle "cells added: $added, resized: $resized, nets routed again: $rerouted"
+# the nets of the rule are held only where the repair left them as they were
+set unchanged 1
+foreach name $rule_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || ![dict exists $connections $name]
+      || [dict get $connections $name] ne [net_pins $net]} {
+    set unchanged 0
+  }
+}
+if {!$unchanged} {
+  puts $handle "the repair changed a net with a non-default rule, which cannot be held"
+  puts $handle "ECO discarded, the routed database stands"
+  close $handle
+  puts "FLOW WARNING: the ECO changed a net with a non-default rule, so it is discarded"
+  file copy -force $out/route.odb $out/eco_routed.odb
+  file mtime $out/eco_routed.odb [clock seconds]
+  exit 0
+}
+set held [hold_nets $rule_nets]
 if {[catch {detailed_route {*}[route_args]} route_error]} {
   puts $handle "detailed routing stopped: $route_error"
   puts $handle "ECO discarded, the routed database stands"
@@ -284,4 +308,5 @@ if {[catch {detailed_route {*}[route_args]} route_error]} {
   exit 0
 }
 close $handle
+release_nets $held
 write_db $out/eco_routed.odb

@@ -19,6 +19,8 @@ set block [ord::get_db_block]
 
 # diode rounds. a reroute that leaves a net broken (DRT-0206 on a trunk net of the top in signoff-7) makes
 # the ECO's layout unusable, so the route stands
+# the nets with a non-default rule are held through the diode rounds too, as in the ECO's route
+set held [hold_nets [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]]
 if {[catch {repair_antenna_rounds} rounds]} {
   set handle [open [report_file eco.rpt] a]
   puts $handle "diode round failed: $rounds"
@@ -29,6 +31,7 @@ if {[catch {repair_antenna_rounds} rounds]} {
   file mtime $out/eco.odb [clock seconds]
   exit 0
 }
+release_nets $held
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach blockage [$block getObstructions] {
   if {[[$blockage getBBox] getTechLayer] eq $metal5} {

@@ -241,6 +241,95 @@ proc clock_trunk_nets {} {
   return $trunk_nets
 }
 
+# every shape of a routed wire as {layer xmin ymin xmax ymax}, the vias' shapes on their own layers
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$path_shape cget -point]
+        set x [$origin x]
+        set y [$origin y]
+        foreach box [$via getBoxes] {
+          lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# a held net keeps its wire as it is while the router works on the others: each of its shapes becomes an
+# obstruction on its layer, to which the router keeps its spacing, and the net gives up its wire and its
+# terminals, so that the router neither routes it nor moves it. the cells on it are locked, so that the
+# diodes' legalization moves none of them. the router, run again on a routed layout in a new session,
+# broke three trunk nets of twice the default width into two pieces each and held them to the default
+# spacing (run signoff-10c)
+proc hold_nets {names} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      fail "the held net $name is missing or has no wire"
+    }
+    set wire [$net getWire]
+    set obstructions {}
+    foreach shape [wire_shapes $wire] {
+      lappend obstructions [odb::dbObstruction_create $block {*}$shape]
+    }
+    # the router stops on a port without a net, so nets on a port are not held
+    if {[llength [$net getBTerms]] > 0} {
+      fail "the held net $name is on a port"
+    }
+    set iterms [$net getITerms]
+    set cells {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      lappend cells [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+      $iterm disconnect
+    }
+    $wire detach
+    lappend held [list $net $wire $iterms $obstructions $cells [wire_shapes $wire]]
+  }
+  puts "held nets: [llength $held]"
+  return $held
+}
+
+# the held nets take their terminals and wires back, unchanged, and their cells their placement status
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire iterms obstructions cells shapes
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach cell [lreverse $cells] {
+      lassign $cell inst status
+      $inst setPlacementStatus $status
+    }
+    $wire attach $net
+    if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
+      fail "the held net [$net getName] did not get its wire back unchanged"
+    }
+  }
+}
+
 # as core cells the SRAMs show the global router their Metal4 supply pins as free tracks, half of Metal4 over
 # the macro, and the detailed router then shorted the wires that it laid there with the pins (lane-28, and an
 # ECO on it with 51 such shorts over macros 2 and 4). their lower layers are closed to the global router

@@ -140,3 +140,6 @@ set clock_slew_target 0.160
 # its hold repair keeps a small margin and adds fewer cells to the routed layout. the new cells' own nets
 # are estimated: with 0.02 ns the ECO of lane-36 read -0.001 ns once extracted (lane-42)
 set eco_hold_margin 0.05
+# the chains' scan inputs get this much more hold margin (ns) in the ECO, for the flat netlist's earlier mean
+# clock arrival (flow/eco.tcl)
+set scan_input_hold_margin 0.3
