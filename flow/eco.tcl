@@ -288,25 +288,13 @@ foreach name $rule_nets {
     set unchanged 0
   }
 }
+close $handle
 if {!$unchanged} {
-  puts $handle "the repair changed a net with a non-default rule, which cannot be held"
-  puts $handle "ECO discarded, the routed database stands"
-  close $handle
-  puts "FLOW WARNING: the ECO changed a net with a non-default rule, so it is discarded"
-  file copy -force $out/route.odb $out/eco_routed.odb
-  file mtime $out/eco_routed.odb [clock seconds]
-  exit 0
+  discard_eco "the repair changed a net with a non-default rule, which cannot be held" eco_routed
 }
 set held [hold_nets $rule_nets]
 if {[catch {detailed_route {*}[route_args]} route_error]} {
-  puts $handle "detailed routing stopped: $route_error"
-  puts $handle "ECO discarded, the routed database stands"
-  close $handle
-  puts "FLOW WARNING: the ECO's routing stopped ($route_error), so it is discarded"
-  file copy -force $out/route.odb $out/eco_routed.odb
-  file mtime $out/eco_routed.odb [clock seconds]
-  exit 0
+  discard_eco "the ECO's detailed routing stopped: $route_error" eco_routed
 }
-close $handle
 release_nets $held
 write_db $out/eco_routed.odb

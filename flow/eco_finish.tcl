@@ -5,7 +5,7 @@ set stage_name eco
 set handle [open [report_file eco.rpt]]
 set report [read $handle]
 close $handle
-# a copy keeps the route's date, which make would read as out of date, so it is dated now
+# an ECO discarded in its routing session is discarded here too, with the routed database as the stage's
 if {[string match "*ECO discarded*" $report]} {
   file copy -force $out/route.odb $out/eco.odb
   file mtime $out/eco.odb [clock seconds]
@@ -22,14 +22,7 @@ set block [ord::get_db_block]
 # the nets with a non-default rule are held through the diode rounds too, as in the ECO's route
 set held [hold_nets [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]]
 if {[catch {repair_antenna_rounds} rounds]} {
-  set handle [open [report_file eco.rpt] a]
-  puts $handle "diode round failed: $rounds"
-  puts $handle "ECO discarded, the routed database stands"
-  close $handle
-  puts "FLOW WARNING: the ECO's diode round failed, so the ECO is discarded"
-  file copy -force $out/route.odb $out/eco.odb
-  file mtime $out/eco.odb [clock seconds]
-  exit 0
+  discard_eco "the ECO's diode round failed: $rounds" eco
 }
 release_nets $held
 set metal5 [[ord::get_db_tech] findLayer Metal5]
@@ -55,13 +48,9 @@ set handle [open [report_file eco.rpt] a]
 puts $handle "router markers: $markers, against $routed_markers after routing"
 puts $handle "nets breaking the antenna rules: $antenna_nets, against $routed_antenna_nets after routing, after $rounds rounds of repair"
 if {$markers > $routed_markers || $antenna_nets > $routed_antenna_nets} {
-  puts $handle "ECO discarded, the routed database stands"
   close $handle
-  puts "FLOW WARNING: the ECO's routing is less clean than the route's, so it is discarded"
-  file copy -force $out/route.odb $out/eco.odb
-  file mtime $out/eco.odb [clock seconds]
-} else {
-  puts $handle "ECO kept"
-  close $handle
-  write_db $out/eco.odb
+  discard_eco "the ECO's routing is less clean than the route's" eco
 }
+puts $handle "ECO kept"
+close $handle
+write_db $out/eco.odb

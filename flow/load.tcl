@@ -330,6 +330,19 @@ proc release_nets {held} {
   }
 }
 
+# an ECO that cannot be kept: its report says why, and the routed database stands in for the ECO's stage.
+# a copy keeps the route's date, which make would read as out of date, so it is dated now
+proc discard_eco {why stage} {
+  set handle [open [report_file eco.rpt] a]
+  puts $handle $why
+  puts $handle "ECO discarded, the routed database stands"
+  close $handle
+  puts "FLOW WARNING: $why, so the ECO is discarded"
+  file copy -force $::out/route.odb $::out/$stage.odb
+  file mtime $::out/$stage.odb [clock seconds]
+  exit 0
+}
+
 # as core cells the SRAMs show the global router their Metal4 supply pins as free tracks, half of Metal4 over
 # the macro, and the detailed router then shorted the wires that it laid there with the pins (lane-28, and an
 # ECO on it with 51 such shorts over macros 2 and 4). their lower layers are closed to the global router

@@ -550,6 +550,28 @@ module mrm_tb;
     runs++;
   endtask
 
+  // a core reset of the given length, then a register write in the first cycle after its release, which
+  // must be acknowledged, and the reset values. a reset from idle drops nothing, so nothing is expected
+  task automatic reset_then_write(input int cycles, input bit from_idle, input string moment);
+    logic [31:0] value;
+    bit done;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    armed = 1'b0;
+    if (from_idle)
+      expect_nothing();
+    watch_core_reset = 1'b1;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    watch_core_reset = 1'b0;
+    reg_access(1'b1, REG_THRESHOLD, case_threshold, 1'b0, value, done);
+    if (!done)
+      fail({"register write in the first cycle after a core reset", moment, " not acknowledged"});
+    check_reg(REG_THRESHOLD, 32'hFF, case_threshold, {"THRESHOLD written after a core reset", moment});
+    check_reset_values();
+  endtask
+
   task automatic expect_nothing();
     runs = 0;
     res_run = 0;
@@ -1165,8 +1187,6 @@ module mrm_tb;
   endtask
 
   task automatic test_reset_core();
-    logic [31:0] value;
-    bit done;
     load_case("workload");
     configure(case_threshold, case_dthreshold);
     arm();
@@ -1180,19 +1200,7 @@ module mrm_tb;
     repeat (50) @(negedge clk);
 
     // access in the first cycle after a reset
-    @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    armed = 1'b0;
-    watch_core_reset = 1'b1;
-    repeat (100) @(negedge clk);
-    rst_n = 1'b1;
-    watch_core_reset = 1'b0;
-    reg_access(1'b1, REG_THRESHOLD, case_threshold, 1'b0, value, done);
-    if (!done)
-      fail("register write in the first cycle after a core reset not acknowledged");
-    check_reg(REG_THRESHOLD, 32'hFF, case_threshold, "THRESHOLD written after a core reset");
-    check_reset_values();
+    reset_then_write(100, 1'b0, "");
 
     // re-arm, a stream that starts mid-frame, then one whole frame
     reg_write(REG_DTHRESHOLD, case_dthreshold);
@@ -1836,31 +1844,14 @@ module mrm_tb;
   endtask
 
   task automatic test_idle_reset();
-    logic [31:0] value;
-    bit done;
     load_case("workload");
     configure(case_threshold, case_dthreshold);
     arm();
     run_frames(0, 1, 0, 0);
 
-    // a core reset from idle
+    // a core reset from idle, an access right after the release, then a frame
     wait_quiet(IDLE_CYCLES);
-    @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    armed = 1'b0;
-    expect_nothing();
-    watch_core_reset = 1'b1;
-    repeat (20) @(negedge clk);
-    rst_n = 1'b1;
-    watch_core_reset = 1'b0;
-
-    // access right after the release, then a frame
-    reg_access(1'b1, REG_THRESHOLD, case_threshold, 1'b0, value, done);
-    if (!done)
-      fail("register write right after a core reset from idle not acknowledged");
-    check_reg(REG_THRESHOLD, 32'hFF, case_threshold, "THRESHOLD written right after a core reset from idle");
-    check_reset_values();
+    reset_then_write(20, 1'b1, " from idle");
     wait_quiet(IDLE_CYCLES);
     reg_write(REG_DTHRESHOLD, case_dthreshold);
     arm();
