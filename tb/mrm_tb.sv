@@ -619,6 +619,8 @@ module mrm_tb;
   // idle periods
   // every clock gate of the block has closed this long after the last beat, access or core reset
   localparam int IDLE_CYCLES = 800;
+  // passes of the reset test that restart the camera in the middle of a band
+  localparam int RESTART_PASSES = 12;
   longint last_camera_cycle;
   longint last_reference_cycle;
   longint last_access_cycle;
@@ -1212,21 +1214,30 @@ module mrm_tb;
     check_clean(bands_per_frame, -1);
 
     // a start of frame in the middle of a band discards the partial band, in every phase of the
-    // four-slot schedule, so that the last partial word is still waiting for its write slot in some
-    for (int phase = 0; phase < 4; phase++) begin
+    // four-slot schedule, so that the last partial word is still waiting for its write slot in some.
+    // the lanes' clock stops while they are idle and they resume in the slot after their last, so the
+    // bench's cycle count does not set their slot phase: each pass starts from stopped lanes, which
+    // wake at the first beat. in passes 0 to 3 the reference stream trails the camera by 0 to 3
+    // cycles, which moves its partial word through the phases, since the lanes stop a fixed time
+    // after the camera's last beat. in passes 4 to 11 the camera trails the references by 0 (four
+    // passes) or 1 cycle (four passes); its delay also moves the lanes' stop, so the phase of its
+    // partial word goes up by an unknown constant from pass to pass, and the two series together meet
+    // every phase for any such constant
+    for (int pass = 0; pass < RESTART_PASSES; pass++) begin
       expect_nothing();
       expect_bands(0, 0, 1);
       expect_bands(1, 0, bands_per_frame);
       skip_after = WORDS_PER_BAND + WORDS_PER_BAND / 2;
       skip_beats = beats_per_frame - skip_after;
-      while (cycle % 4 != phase)
-        @(negedge clk);
-      start_streams(0, skip_after + beats_per_frame, 0, 0, skip_after + beats_per_frame, 0);
+      wait_quiet(IDLE_CYCLES);
+      start_streams(0, skip_after + beats_per_frame, pass >= 8 ? 1 : 0,
+                    0, skip_after + beats_per_frame, pass < 4 ? pass : 0);
       wait_streams();
       wait_drain();
       skip_after = MAX_BEATS;
     end
-    check_reg(REG_BAND_COUNT, 32'hFFFF, 5 * bands_per_frame + 4, "BAND_COUNT after frame restarts");
+    check_reg(REG_BAND_COUNT, 32'hFFFF, (RESTART_PASSES + 1) * bands_per_frame + RESTART_PASSES,
+              "BAND_COUNT after frame restarts");
     check_reg(REG_STATUS, 32'h2F, 32'h0, "STATUS after a frame restart");
   endtask
 
