@@ -388,8 +388,13 @@ record closure-1). Each names the run or check that shows it fixed.
      - The specification states that after a stop the lanes resume in the
        slot after their last and that the schedule does not depend on the
        phase.
-     - open: no test sets the lanes' slot phase at a restart, since the
-       bench reads only the design's ports
+     - ``reset_core``: its twelve restarts in the middle of a band start
+       from stopped lanes and move the partial words through the slot phases
+       by delaying one stream by 0 to 3 cycles, which caught again the lane
+       mutant that keeps a reference word across a start of frame (it had
+       survived the first bench of the gate). ``idle_restart`` still counts
+       phases by the bench's cycle count, and no test sees the lanes' phase,
+       since the bench reads only the design's ports
    * - I7
      - In scan capture (``scan_en`` low, ``test_mode`` high) the lanes are
        clocked only if the pattern loads ``lane_clock_on`` with 1.

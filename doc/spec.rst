@@ -893,6 +893,16 @@ shifts in 87 rising-edge cycles.
      - 88
      - 88
 
+A chain's scan input has a hold budget of 0 ns from the mean clock arrival of
+the level's registers. In the chip's netlist, taken flat, that mean counts the
+lanes' registers too, which the lanes' earlier clock sets about 0.17 ns earlier
+than the top's own at slow (run signoff-11), and the flat timing of that run
+read -0.068 ns of hold from ``scan_in[22]`` into the top's first register where
+the top's own sign-off read a positive slack. The top's ECO therefore holds the
+paths from the scan inputs to 0.3 ns more than its hold margin, a tightening of
+the repair alone (sign-off's constraints are unchanged); the shift clock is the
+tester's 40 ns, so the delay costs nothing.
+
 In ``test_mode`` every macro is disabled (``mem_enable`` = 0 and
 ``bist_mem_enable`` = 0 at the macro), and each read register captures a bypass
 word instead of ``read_data``. The bypass word is the macro's functional write
@@ -1455,7 +1465,9 @@ delayed the reference registers at their clock gate and fed the late registers'
 leaf buffers by lines of ``sg13g2_buf_16`` on the route's extraction. Its own
 estimate held the port registers within 3.431 to 4.126 ns about a mean of 3.845
 ns. Sign-off of it read 0.880 ns of port skew, and its reroute broke the clock
-trunk's routing, so the ECO is skipped at the top since then.
+trunk's routing, so the ECO was skipped at the top from then on. Since run
+signoff-12 the ECO holds the trunk's nets while it routes (their shapes stand as
+obstructions, their wires are given back unchanged).
 
 Clock gating
 ------------

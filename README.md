@@ -113,10 +113,11 @@ OpenROAD-flow-scripts platform files where they are installed
 Each stage writes its database and reports under `build/LEVEL/`. A stage is
 redone when the content of its inputs changes. The ECO stage repairs the
 routed database on its own extraction, routes the changed nets again and keeps
-its result only when it routes as clean as the route. It is skipped at a level
-with nets of a non-default rule, the top's clock trunk, whose wires the
-incremental router does not respect (run record signoff-8). Threads are fixed at eight, so
-runs repeat exactly. In `make signoff` the lane's sign-off runs beside the
+its result only when it routes as clean as the route. At the top, the nets of
+the clock trunk's non-default rule, whose wires the incremental router does not
+respect (run record signoff-8), are held while the ECO's nets and diodes are
+routed: their shapes stand as obstructions and their wires are given back
+unchanged. Threads are fixed at eight, so runs repeat exactly. In `make signoff` the lane's sign-off runs beside the
 top's flow.
 
 ## Layout of the repository
