@@ -268,6 +268,14 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# the nets that the route's markers name are routed again too: the diode round of signoff-12's top left
+# one Metal4 spacing marker between two signal nets in its last iteration
+foreach net [marker_nets route] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 global_route -end_incremental -allow_congestion
 restore_blocks $block_masters
 filler_placement $fill_cells

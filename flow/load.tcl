@@ -241,6 +241,27 @@ proc clock_trunk_nets {} {
   return $trunk_nets
 }
 
+# the signal nets that the router's markers of a stage name (this stage's by default), other than supply nets
+# and nets with a non-default rule
+proc marker_nets {{stage ""}} {
+  if {$stage eq ""} {
+    set stage $::stage_name
+  }
+  set handle [open [report_file $stage\_drc.rpt]]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      fail "the router's report names $name, which is not a net"
+    }
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || $net in $nets} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
 # every shape of a routed wire as {layer xmin ymin xmax ymax}, the vias' shapes on their own layers
 proc wire_shapes {wire} {
   set shapes {}

@@ -2,23 +2,6 @@ source flow/load.tcl
 set stage_name route
 set marked $out/route_marked.odb
 
-# the signal nets that the router's markers name, other than supply nets and nets with a non-default rule
-proc marker_nets {} {
-  set handle [open [report_file $::stage_name\_drc.rpt]]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      fail "the router's report names $name, which is not a net"
-    }
-    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || $net in $nets} continue
-    lappend nets $net
-  }
-  return $nets
-}
-
 # markers that the router's last iterations leave beside a trunk: in signoff-10 one repeater net on
 # TopMetal2 beside a trunk net of twice the width kept three markers through the last 14 iterations.
 # routing that net alone again, from its guides, on the routed layout read into a new session cleared
