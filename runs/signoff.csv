@@ -20,22 +20,22 @@ mrm_lane,synth_cells,12970
 mrm_lane,timed_endpoints,25286
 mrm_lane,wire_length_um,1.25672e+06
 mrm_top,bench_fit_round_trip_max,22
-mrm_top,bench_idle_end_ns,52197.5
-mrm_top,bench_idle_start_ns,36409.7
-mrm_top,bench_load_end_ns,33146.9
-mrm_top,bench_load_start_ns,10059.1
+mrm_top,bench_idle_end_ns,52257.6
+mrm_top,bench_idle_start_ns,36469.8
+mrm_top,bench_load_end_ns,33161.9
+mrm_top,bench_load_start_ns,10074.1
 mrm_top,bench_pixels_per_cycle,8
-mrm_top,cell_area_um2,498697
+mrm_top,cell_area_um2,505387
 mrm_top,core_area_um2,7.79946e+06
 mrm_top,die_area_um2,8.04656e+06
 mrm_top,die_aspect,1.40103
-mrm_top,excepted_endpoints,9064
+mrm_top,excepted_endpoints,9120
 mrm_top,exceptions,17
-mrm_top,hold_slack_ns,0.039915
+mrm_top,hold_slack_ns,0.06397
 mrm_top,max_delays_ns,47.518
 mrm_top,period_ns,7.518
-mrm_top,power_mw,213.664
-mrm_top,setup_slack_ns,0.531616
-mrm_top,synth_cells,18851
-mrm_top,timed_endpoints,40579
-mrm_top,wire_length_um,2.33653e+06
+mrm_top,power_mw,213.807
+mrm_top,setup_slack_ns,0.398171
+mrm_top,synth_cells,18909
+mrm_top,timed_endpoints,40738
+mrm_top,wire_length_um,2.42698e+06
