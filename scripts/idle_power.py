@@ -383,8 +383,9 @@ def main():
     parser.add_argument("--top-run", default="build/signoff/mrm_top", help="signoff folder of mrm_top")
     parser.add_argument("--lane-run", default="build/signoff/mrm_lane", help="signoff folder of mrm_lane")
     parser.add_argument("--self-test", action="store_true",
-                        help=f"the case in {CASE} as written, with its clock gate left open while idle, and against "
-                             "a wrong signoff figure, where the last two must fail the idle ratio and the cross-check")
+                        help=f"the case in {CASE} as written, with its clock gate left open while idle, with its "
+                             "clock port stopped while idle and its gate open, and against a wrong signoff figure, where "
+                             "the second must fail the idle ratio and the last the cross-check")
     parser.add_argument("--out", default="build/checks/idle_power")
     arguments = parser.parse_args()
     out = ROOT / arguments.out
@@ -395,6 +396,7 @@ def main():
             print_method(case_design({}), "no parasitics")
             cases = [("good", {}, {"cross-check": True, "idle ratio": True}),
                      ("open gate", {"plusargs": ["+open_gate"]}, {"cross-check": True, "idle ratio": False}),
+                     ("stopped clock", {"plusargs": ["+stop_clock"]}, {"cross-check": True, "idle ratio": True}),
                      ("wrong signoff", {"report": "report_wrong.json"}, {"cross-check": False, "idle ratio": True})]
             ok = True
             for name, variant, expected in cases:

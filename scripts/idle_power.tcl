@@ -28,7 +28,26 @@ if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 }
 
+# OpenSTA gives a clock's network the clock's own activity, whatever the VCD says, and sets no activity on a clock
+# port. a clock whose port does not toggle in the window is stopped there, so it is deleted and the VCD read
+# again, which gives its network the VCD's activity. read_vcd needs a clock, so a virtual one stands in for the last
+sta::redirect_string_begin
 read_vcd -scope $::env(SCOPE) $::env(VCD)
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set stopped [lsort -unique [lmap {- clock} [regexp -all -inline {clock (\S+) pin \S+ has no vcd transitions} $messages] {
+  set clock
+}]]
+if {[llength $stopped] > 0} {
+  foreach clock $stopped {
+    puts "stopped clock $clock"
+    delete_clock [get_clocks $clock]
+  }
+  if {[llength [all_clocks]] == 0} {
+    create_clock -name virtual -period 1000.0
+  }
+  read_vcd -scope $::env(SCOPE) $::env(VCD)
+}
 report_activity_annotation
 puts "power"
 report_power -format json -digits 6
