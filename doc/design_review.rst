@@ -298,17 +298,22 @@ record closure-1). Each names the run or check that shows it fixed.
        SIGNOFF PASS of lane-44); the top's in run records signoff-6 (discarded
        for four more antenna nets), signoff-7 (its diode round broke a trunk
        net) and signoff-8, where the kept ECO left the trunk open and 109
-       markers beside it that the router had not counted. The ECO is skipped
-       at a level with nets of a non-default rule since commit 464ce3d, so
-       the top's last hold and electrical misses stay open
+       markers beside it that the router had not counted. The ECO was
+       skipped at a level with nets of a non-default rule from commit 464ce3d
+       on; since run signoff-12 it holds those nets while it routes, and the
+       top's ECO was kept there (72 hold buffers, the route's marker and 10
+       antenna nets cleared, no marker or antenna net after it, SIGNOFF PASS)
    * - C8
      - 25 of 30 clock trunk nets kept default-width segments where the router
        reached the buffers' pins.
      - minor
-     - Open. The cause is the installed detailed router, which narrows every
-       wire of a non-default rule to the default width next to each pin and
-       has no per-net command to keep the width.
-     - ``scripts/clock_trunk.tcl`` on the release run
+     - Open. The cause is the installed detailed router (OpenROAD 26Q2), which
+       narrows every wire of a non-default rule to the default width next to
+       each pin, a setting compiled into the release, and has no command to
+       keep the width for a net (``set_routing_disable_auto_taper`` is not in
+       this release).
+     - ``scripts/clock_trunk.tcl`` on the release run: 27 of 28 trunk nets
+       narrow at pins in run signoff-12
    * - C9
      - Idle power was 37.9% of full load against 15%, because the read
        registers, the lanes' ungated registers and the top's trees stay
@@ -324,7 +329,11 @@ record closure-1). Each names the run or check that shows it fixed.
        clock is now stopped at the top instead, by one gate at the head of
        the trunk, and the lanes' layout is kept (specification, "Lanes' idle
        gate"). That plan was reviewed before its layout (I5 to I10).
-     - ``scripts/idle_power.py`` at most 15%; bench, coverage and mutants
+     - ``scripts/idle_power.py`` at most 15%: 8.7% on run signoff-12, with
+       the lanes' clock stopped in the idle tail; bench, coverage and mutants
+       pass there (top mutants 86.7% and 85%, against 90% and 90% before the
+       gate, with two survivors in the gate's enable that only the lanes'
+       clock would show)
    * - I1
      - A gate on each port's read registers, which the lane's gate already
        stops while idle, only lowers the full-load power, which raises the
@@ -433,10 +442,15 @@ record closure-1). Each names the run or check that shows it fixed.
      - the specification
    * - C10
      - Flat timing across the hierarchy missed in shift mode on the old reset
-       bound.
+       bound, and later missed hold by 0.068 ns at slow from a chain's scan
+       input into the top's first register (run signoff-11), whose budget the
+       flat netlist counts from a mean clock arrival that takes in the lanes'
+       earlier registers.
      - minor
      - The asynchronous resets are bounded by one period of the mode's clock.
-     - ``scripts/flat_timing.py`` on the release run
+       The top's ECO holds the scan inputs' paths to 0.3 ns more hold margin.
+     - ``scripts/flat_timing.py``: passes on run signoff-12 in every mode and
+       corner (hold +0.057 ns at worst, in shift mode at fast)
    * - C11
      - The top's picture showed fill and hatching but neither the lanes, the
        channels nor the units.

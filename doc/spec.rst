@@ -1544,8 +1544,8 @@ The top's own registers are not gated this way: the input stage, the register
 port's core side and the memory test's start must catch their first event,
 and the top's share of idle power was 13.8 of 31.1 mW in run signoff-9. With
 the lanes stopped, idle power is estimated at the top's 13.8 mW and the lanes'
-leakage, about 9% of full load. The figure is the idle-power check's on the
-release run.
+leakage, about 9% of full load. The idle-power check of run signoff-12 read
+8.7% (13.01 of 150.44 mW): the top 12.99 mW and each stopped lane 0.005 mW.
 
 The enable's path is timed like any other. The register is on the top's own
 tree, about 4.4 ns after the port at slow, and the gate stands near the port

@@ -869,6 +869,28 @@ area after placement, and utilization counts cells and macros over the core.
      - none; every item passes, then SIGNOFF PASS with the record written
      - 498,697
      - signoff-11
+   * - signoff-12a
+     - mrm_lane
+     - 4a582e4, the layout of signoff-11
+     - sign-off with the release bars, 6 threads
+     - +0.0755
+     - 0
+     - +0.0494
+     - 1
+     - none; SIGNOFF PASS
+     - 334,813
+     - signoff-12
+   * - signoff-12b
+     - mrm_top
+     - 11e16af to the route, 49adcd1 from the ECO
+     - ECO and sign-off, 8 threads
+     - +0.398
+     - 0
+     - +0.064
+     - 759
+     - none; SIGNOFF PASS with the record written
+     - 505,387
+     - signoff-12
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -890,4 +912,5 @@ sign-off on signoff-7's route, the top's ECO and why it is skipped), and
 `signoff-9 <signoff-9.rst>`_ (the top's clock in regions), and
 `signoff-10 <signoff-10.rst>`_ (the top's loads and antennas on the global
 routes, and the router's markers beside a trunk), and
-`signoff-11 <signoff-11.rst>`_ (both levels from an empty build to sign-off).
+`signoff-11 <signoff-11.rst>`_ (both levels from an empty build to sign-off), and
+`signoff-12 <signoff-12.rst>`_ (the lanes' idle gate and the top's ECO).

@@ -10,24 +10,25 @@ cycle, with a packed stream of candidate events. It is built in IHP SG13G2 at
 lanes, the shared fit solver, the event packer, the register port and the
 JTAG-controlled memory BIST.
 
-![Top after routing (run signoff-11): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-11_top.png)
+![Top after routing (run signoff-12): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-12_top.png)
 
-Both levels give **SIGNOFF PASS**. The last whole run is signoff-11 (commit
-b0b838b, run record signoff-11), one `make signoff` from an empty build. The
-lane passes with the release bars, with setup +0.0755 ns, hold +0.0494 ns and
-45.4 mW. The top passes every item of its sign-off: setup +0.532 ns, hold
-+0.040 ns at fast, port skew 0.178 ns, no router marker, no antenna net, no
-load over 300 fF (worst 257.2 fF), DRC and LVS clean with the lanes as black
-boxes, and 213.7 mW. runs/signoff.csv holds both levels' figures.
+Both levels give **SIGNOFF PASS** with the release bars. The last run is
+signoff-12 (run record signoff-12): the top with the lanes' idle gate, built from
+synthesis at commit 11e16af and through its ECO at commit 49adcd1, on the lane of
+signoff-11, whose RTL and layout did not change and whose sign-off was run again.
+The lane passes with setup +0.0755 ns, hold +0.0494 ns and 45.4 mW. The top
+passes every item of its sign-off: setup +0.398 ns, hold +0.064 ns at fast,
+port skew 0.346 ns, no router marker, no antenna net, no load over 300 fF
+(worst 266.4 fF), DRC and LVS clean with the lanes as black boxes, and
+213.8 mW. runs/signoff.csv holds both levels' figures. The last run from an
+empty build is signoff-11 (commit b0b838b), before the idle gate.
 
-The design is **not yet released**: three of the project's own checks still
-miss, and each is listed in `signoff/pending` with its figure and cause. Idle
-power is 38.3% of full load against 15%, since the lanes stay clocked while
-the camera is stopped. Flat timing across the hierarchy meets setup but misses
-hold by 0.068 ns at slow on a chain's scan input into the top's first
-register, whose budget counts from the flat netlist's mean clock arrival. The
-clock trunks keep default-width segments where the router reaches the
-buffers' pins.
+The design is **not yet released**. One of the project's own checks still
+misses and is listed in `signoff/pending` with its figure and cause: the clock
+trunks keep default-width segments where the router reaches the buffers' pins,
+which the installed router does on every wire of a non-default rule. Idle power
+(8.7% of full load, with the lanes' clock stopped) and flat timing across the hierarchy now pass, and no run from an
+empty build has yet been made at the commits of signoff-12.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. The lane's die is 1,488.48 x 990.36 um (1.474 mm2, 1.50:1)
@@ -37,33 +38,33 @@ need a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Figures come from the run records in `runs/` (the run named in each row). The
-last whole run is signoff-11 (commit b0b838b), which built both levels from an
-empty build. Every timing figure
+last run is signoff-12 (the top from synthesis, the lane of signoff-11); the last
+run from an empty build is signoff-11 (commit b0b838b). Every timing figure
 rests on the SRAM's Liberty model, and the top is timed with the lane's own
 Liberty views.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-11 | met in RTL and gate-level simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns, top +0.532 ns in every mode and corner; flat +0.075 ns | run record signoff-11 | met at both levels and flat |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO; top +0.040 ns at fast, without an ECO; flat -0.068 ns at slow and -0.010 ns at fast on a chain's scan input into the top's first register | run record signoff-11 | met at both levels; flat timing missed |
-| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers within 0.178 ns of the mean, clock slew 101.3 ps at typical | run record signoff-11 | met |
-| Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top passes, worst load 257.2 fF at `place6126/X` | run record signoff-11 | met |
-| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-11, `scripts/fit_round_trip.py` | met in RTL simulation |
+| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-12 | met in RTL and gate-level simulation |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns, top +0.398 ns in every mode and corner; flat +0.075 ns | run record signoff-12 | met at both levels and flat |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO; top +0.064 ns at fast after its ECO; flat +0.057 ns at worst (shift mode, fast) | run record signoff-12 | met at both levels and flat |
+| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers within 0.346 ns of the mean, clock slew 71.6 ps at typical | run record signoff-12 | met |
+| Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top passes, worst load 266.4 fF at `u_fit_solver.offset[1]` | run record signoff-12 | met |
+| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-12, `scripts/fit_round_trip.py` | met in RTL simulation |
 | Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-11 | met |
 | Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-11 | Metal5 stays off the cell area, see the specification |
-| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-11 | met |
+| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-12 | met |
 | Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, on the 5 nm grid | floorplan check, run signoff-3 | met |
-| Static IR | 2% a rail, shared between the levels | VDD 0.603% (lane 0.131% + top 0.472%), 0.753% at 1.25 times power; VSS 0.771% at 1.25 times | `scripts/ir_report.py` on run signoff-11 | met |
-| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 39.2% (Metal1 at a lane cell pin) | `scripts/em_check.py` on run signoff-11 | met; via limits read per cut |
-| Clock trunks | twice the default width to each lane clock pin | 28 of 29 trunk nets keep a few default-width segments at buffer pins, where the installed router narrows every rule wire at a pin | `scripts/clock_trunk.tcl` on run signoff-11 | missed |
-| Idle power | 15% of full load at most | 38.2% (57.53 of 150.41 mW) | `scripts/idle_power.py` on run signoff-11 | missed; the lanes stay clocked while idle |
-| Placed cells | about 77,000 | 97,622 (4 x 17,921 + 25,938, without fill) | sign-off of run signoff-11 | above the estimate, scan, repair and diodes included |
+| Static IR | 2% a rail, shared between the levels | VDD 0.588% (lane 0.131% + top 0.457%), 0.734% at 1.25 times power; VSS 0.752% at 1.25 times | `scripts/ir_report.py` on run signoff-12 | met |
+| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 36.2% (Metal1 at a lane cell pin) | `scripts/em_check.py` on run signoff-12 | met; via limits read per cut |
+| Clock trunks | twice the default width to each lane clock pin | 27 of 28 trunk nets keep a few default-width segments at buffer pins, where the installed router narrows every rule wire at a pin | `scripts/clock_trunk.tcl` on run signoff-12 | missed |
+| Idle power | 15% of full load at most | 8.7% (13.01 of 150.44 mW): the lanes' clock stopped in the idle tail, the top 12.99 mW | `scripts/idle_power.py` on run signoff-12 | met |
+| Placed cells | about 77,000 | 97,921 (4 x 17,921 + 26,237, without fill) | run signoff-12 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
-| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20); top 90% and 90% | run signoff-11 | met |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.692% and 96.507% | run signoff-11 | met |
-| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short; top: no router marker or antenna net, DRC and LVS pass with the lanes as black boxes | run record signoff-11 | met |
-| Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-3 | met |
+| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20); top 86.7% and 85% | run signoff-12 | met; two surviving top mutants change only when the lanes' idle gate closes, which the ports do not show |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.696% and 96.567% | run signoff-12 | met |
+| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short; top: no router marker or antenna net after its ECO, DRC and LVS pass with the lanes as black boxes | run record signoff-12 | met |
+| Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-12 | met |
 
 ## Documents
 
