@@ -1284,6 +1284,16 @@ have the same buffers and lengths within 90 um. A ``sg13g2_buf_16`` stands at
 every corner and at most every 300 um. The trunk, from the port to the lane
 pins, is at twice the default width for the same electromigration margin.
 
+The detailed router narrows every wire of a non-default rule to the default
+width where it reaches a pin, and the installed release has no command to stop
+it. The final stage therefore gives each narrowed path of the trunk the rule's
+width again where the wide shape stays 0.24 um (Metal2 to Metal5 spacing at a
+width of 0.39 um or more) from every shape of another net, cell or lane, and
+from any shape of its own net that it does not touch. Paths into a lane's clock
+pin stay narrow, because the pin is 0.2 um wide inside the lane's blockage, and
+so do paths beside a supply via or another net's wire. The stage lists every
+path that it widened or left, with the shape that stopped it.
+
 The two structures are aligned by two delay lines of ``sg13g2_buf_8`` beside
 the port, one ahead of the top's root buffer and one ahead of the trunk. Only
 one of them is used, on the side that arrives first. No delay is added branch

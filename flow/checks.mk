@@ -10,28 +10,37 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 # a Python with the klayout module
 PYTHON_EXE ?= python3
 
-# each self-test ahead of its check, on the layouts as they stand, since nothing here builds one
-PROJECT_CHECKS := \
-  flat-timing-self-test flat-timing \
-  em-self-test em \
-  ir-report-self-test ir-report \
-  idle-power-self-test idle-power \
-  clock-trunk-self-test clock-trunk \
-  fit-round-trip-self-test fit-round-trip \
-  reset-x-self-test reset-x-final \
-  scan-self-test scan-final \
-  bist-netlist-self-test bist-netlist-final \
-  floorplan-lane-self-test floorplan-lane-final \
-  floorplan-top-self-test floorplan-top-final \
-  pixel-select-self-test pixel-select
+# each self-test ahead of its check, on the layouts as they stand, since nothing here builds one. the pairs
+# run side by side, and a check without a status of its own fails
+PROJECT_CHECK_PAIRS := \
+  flat-timing-self-test:flat-timing \
+  em-self-test:em \
+  ir-report-self-test:ir-report \
+  idle-power-self-test:idle-power \
+  clock-trunk-self-test:clock-trunk \
+  fit-round-trip-self-test:fit-round-trip \
+  reset-x-self-test:reset-x-final \
+  scan-self-test:scan-final \
+  bist-netlist-self-test:bist-netlist-final \
+  floorplan-lane-self-test:floorplan-lane-final \
+  floorplan-top-self-test:floorplan-top-final \
+  pixel-select-self-test:pixel-select
+PROJECT_CHECKS := $(subst :, ,$(PROJECT_CHECK_PAIRS))
+CHECK_JOBS ?= 4
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 
 project-checks:
 	@mkdir -p $(CHECKS_OUT)/logs
+	@rm -f $(addprefix $(CHECKS_OUT)/logs/,$(addsuffix .status,$(PROJECT_CHECKS)))
+	@printf '%s\n' $(PROJECT_CHECK_PAIRS) | xargs -P $(CHECK_JOBS) -I{} sh -c \
+	  'for check in $$(echo {} | tr : " "); do \
+	     $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_OUT)/logs/$$check.log 2>&1; \
+	     echo $$? > $(CHECKS_OUT)/logs/$$check.status; \
+	   done' || true
 	@passed=0; failed=0; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(CHECKS_OUT)/logs/$$check.log 2>&1; then \
+	  if [ "$$(cat $(CHECKS_OUT)/logs/$$check.status 2>/dev/null)" = 0 ]; then \
 	    echo "PASS $$check"; \
 	    passed=$$((passed + 1)); \
 	  else \
