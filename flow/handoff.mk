@@ -10,7 +10,7 @@ HANDOFF_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 
 # views of one level, named after it
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v _bist_inserted.v _scan_inserted.v _scan_chains.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _$(corner)_latency.txt) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 HANDOFF_REPORTS := $(HANDOFF)/reports/ir_report.txt $(HANDOFF)/reports/em_report.txt
 
@@ -53,7 +53,7 @@ endef
 
 # one session a corner, so each model has that corner's delays alone
 define handoff_corner
-$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef &: $(HANDOFF)/stamps/$(1) flow/handoff.tcl
+$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2)_latency.txt &: $(HANDOFF)/stamps/$(1) flow/handoff.tcl
 	$$(call handoff_session,$(1),$(2),SDC=constraints/$(1)_func.sdc CORNER=$(2) TIMING_VIEWS=1 $(HANDOFF_OPENROAD) flow/handoff.tcl)
 endef
 

@@ -32,6 +32,9 @@ def content(path, level):
         return "scan-inserted netlist, after the chains are stitched at global placement and before the clock tree"
     if name == f"{level}_scan_chains.csv":
         return "scan chain table"
+    found = re.fullmatch(re.escape(level) + r"_(\w+)_latency\.txt", name)
+    if found and found.group(1) in CORNERS:
+        return f"clock insertion delays of the final database, {CORNERS[found.group(1)]}, functional mode"
     found = re.fullmatch(re.escape(level) + r"_(\w+)\.(lib|spef|sdc)", name)
     if found and found.group(2) == "lib" and found.group(1) in CORNERS:
         return f"timing model, {CORNERS[found.group(1)]}, functional mode"
