@@ -12,9 +12,10 @@ is joined to VDD inside the block.
 Layout figures below are read from the final database of run signoff-8 (commit
 464ce3d); run signoff-9 (commit 9f1ebf2) ran the floorplan and power grid
 stages again from the same scripts, and its pins, ring and taps were not read
-again. The clocks' insertion delays come from the views that ``make handoff``
-wrote in run signoff-9. Other figures name the run they come from. Port names, modes and register contents are defined in the
-interface document, and the design in the specification.
+again. The clocks' insertion delays come from the hand-off of run signoff-12's
+build. Other figures name the run they come from. Port names, modes and
+register contents are defined in the interface document, and the design in the
+specification.
 
 
 Outline and pins
@@ -229,7 +230,7 @@ sources. Every crossing between them passes a synchronizer inside the block.
 The periods are those at which the block is signed off, with 0.25 ns of setup
 and 0.05 ns of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Clocks and insertion delays in the timing models of run signoff-9
+.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-12's build)
    :header-rows: 1
    :widths: 12 14 12 20 20 22
 
@@ -242,36 +243,37 @@ and 0.05 ns of hold uncertainty and 5% on-chip variation.
    * - ``clk``
      - 7.518 ns
      - 40 ns
-     - 1.754 to 4.525
-     - 1.124 to 2.874
-     - 0.784 to 1.962
+     - 2.10 to 5.13
+     - 1.36 to 3.18
+     - 0.95 to 2.10
    * - ``reg_clk``
      - 20 ns
      - 40 ns
-     - 0.699 to 0.824
-     - 0.441 to 0.518
-     - 0.306 to 0.349
+     - 0.73 to 0.91
+     - 0.46 to 0.58
+     - 0.32 to 0.39
    * - ``tck``
      - 100 ns
      - 40 ns
-     - 0.599 to 0.719
-     - 0.384 to 0.466
-     - 0.266 to 0.320
+     - 0.57 to 0.75
+     - 0.36 to 0.48
+     - 0.25 to 0.33
    * - lane ``clk``
      - 7.518 ns
      - 40 ns
-     - 1.629 to 2.624
-     - 1.028 to 1.653
-     - 0.696 to 1.124
+     - 1.55 to 2.76
+     - 0.98 to 1.74
+     - 0.66 to 1.18
 
-The insertion delays are the models' minimum and maximum clock tree paths for
-a rising clock. For the top's ``clk`` the minimum is the trunk to the lanes'
-clock pins, and the maximum the top's own registers, which the regions of its
-tree hold within 0.387 ns of each other at slow (sign-off's clock skew; mean
-latency 4.437 ns). The lanes' own registers lie behind their pins by the lane
-row's figures. The figures of ``clk`` rest on the SRAM's Liberty model and are
-estimates. The lane's figures are those of its views, unchanged since run
-signoff-7.
+The insertion delays are the least and greatest network latency from the
+clock port to a register or lane clock pin, read by ``report_clock_latency``
+on the final database with the corner's extraction, and ``make handoff``
+writes them beside each timing model (``LEVEL_CORNER_latency.txt``). For the
+top's ``clk`` the least is the trunk to the lanes' clock pins, and the greatest
+the top's own registers. The lanes' own registers lie behind their pins by the
+lane row's figures. ``tdo`` is launched on the falling edge of ``tck``, 0.41 to
+0.45 ns after it at typical. The figures of ``clk`` rest on the SRAM's Liberty
+model and are estimates.
 
 Resets
 ======
@@ -502,7 +504,10 @@ supply strap on TopMetal2 can therefore reach the VDD taps from outside the
 die, but not the VSS taps, and the way the chip connects them is still to be
 agreed.
 
-The top's timing models of run signoff-8 gave ``clk`` a minimum clock tree
-path above its maximum at slow and typical (2.869 against 1.778 ns at slow).
-Those of run signoff-9, written the same way after the top's tree was rebuilt
-in regions, are in order. Why the earlier models were not has not been found.
+The top's timing models do not give the top's own registers in the clock
+tree paths of ``clk``. Those of signoff-12 give a maximum of 1.437 ns at
+typical and 1.004 ns at fast, the lanes' pin arrival, where the database reads
+3.18 and 2.10 ns, and 4.883 ns at slow against 5.13 ns. The models of run
+signoff-8 gave a minimum above the maximum, and those of signoff-9 were in
+order. Why has not been found, so the chip's clock tree is balanced to the
+insertion delays above, not to the models' clock tree paths.

@@ -103,7 +103,7 @@ OpenROAD-flow-scripts platform files where they are installed
 | `make lane-synth`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-gds`, `lane-views` | the lane by stage (`top-*` likewise, without views) |
 | `make signoff` | both levels to GDS, `signoff run --release` on each, `make project-checks`, then `make handoff handoff-check`; fails at the end if any of them failed |
 | `make handoff`, `handoff-check` | the hand-off views of both levels in `build/handoff/` with a manifest, and their read-back check |
-| `make project-checks` | the project's own checks on the signed-off results, each after its self-test |
+| `make project-checks` | the project's own checks on the signed-off results, each after its self-test, four pairs at a time |
 | `make pictures` | layout pictures of the routed levels: macros and lanes outlined, cells coloured by unit, the supply grid |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make early` | `signoff run --early` on the lane's placed database and the top's netlist |
@@ -118,8 +118,11 @@ its result only when it routes as clean as the route. At the top, the nets of
 the clock trunk's non-default rule, whose wires the incremental router does not
 respect (run record signoff-8), are held while the ECO's nets and diodes are
 routed: their shapes stand as obstructions and their wires are given back
-unchanged. Threads are fixed at eight, so runs repeat exactly. In `make signoff` the lane's sign-off runs beside the
-top's flow.
+unchanged. The final stage gives the trunk's paths that the router narrowed at
+pins the rule's width again wherever the wide shape keeps its spacing to every
+other shape. Threads are fixed at eight, so runs repeat exactly: the lane of
+signoff-13, from an empty build, equals that of signoff-11 file for file. In
+`make signoff` the lane's sign-off runs beside the top's flow.
 
 ## Layout of the repository
 
