@@ -317,7 +317,7 @@ record closure-1). Each names the run or check that shows it fixed.
        0.2 um clock pins, beside supply vias or beside other nets' wires stay
        narrow.
      - ``scripts/clock_trunk.tcl`` on the release run: 13 of 28 trunk nets
-       narrow at pins in run trunk-1 (27 in signoff-12), with the top's DRC
+       narrow at pins in run signoff-13 (27 in signoff-12), with the top's DRC
        and LVS clean
    * - C9
      - Idle power was 37.9% of full load against 15%, because the read

@@ -12,8 +12,8 @@ is joined to VDD inside the block.
 Layout figures below are read from the final database of run signoff-8 (commit
 464ce3d); run signoff-9 (commit 9f1ebf2) ran the floorplan and power grid
 stages again from the same scripts, and its pins, ring and taps were not read
-again. The clocks' insertion delays come from the hand-off of run signoff-12's
-build. Other figures name the run they come from. Port names, modes and
+again. The clocks' insertion delays come from the hand-off of the release run
+signoff-13. Other figures name the run they come from. Port names, modes and
 register contents are defined in the interface document, and the design in the
 specification.
 
@@ -230,7 +230,7 @@ sources. Every crossing between them passes a synchronizer inside the block.
 The periods are those at which the block is signed off, with 0.25 ns of setup
 and 0.05 ns of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-12's build)
+.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of the release run signoff-13)
    :header-rows: 1
    :widths: 12 14 12 20 20 22
 
@@ -497,6 +497,11 @@ Open items
 The release figures of the block are those of the run record of the release
 run. The figures in this document come from the run that each names, and are
 replaced by those of the release run when its views are handed off.
+
+The clock trunk to the lanes' clock pins is meant to be twice the default
+width throughout, but 13 of its 28 nets keep a default-width segment next to a
+pin in the release run signoff-13 (specification, "Clock trees"). The trunk's
+electromigration and derating figures are those of the layout as routed.
 
 The VSS taps lie on the inner ring, behind the VDD ring on the same layer, and
 the abstract blocks TopMetal1 and TopMetal2 over the whole outline. A chip

@@ -891,6 +891,40 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF PASS with the record written
      - 505,387
      - signoff-12
+   * - trunk-1
+     - mrm_top
+     - 535296f, the final stage on signoff-12's ECO database
+     - final stage, DRC and LVS, 4 threads
+     - +0.558
+     - 0
+     - +0.064
+     - 759
+     - none after the own-net rule (2 Metal2 notches before it); 13 of 28
+       trunk nets narrow at pins
+     - 505,387
+     - signoff-13
+   * - signoff-13a
+     - mrm_lane
+     - 23839b7, from an empty build
+     - sign-off with the release bars, 6 threads
+     - +0.0755
+     - 0
+     - +0.0494
+     - 1
+     - none; SIGNOFF PASS
+     - 334,813
+     - signoff-13
+   * - signoff-13b
+     - mrm_top
+     - 23839b7 from an empty build, 535296f from the final stage
+     - the release run, 8 threads
+     - +0.398
+     - 0
+     - +0.064
+     - 759
+     - none; SIGNOFF PASS with the release bars; 13 of 28 trunk nets narrow at pins
+     - 505,387
+     - signoff-13
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -913,4 +947,5 @@ sign-off on signoff-7's route, the top's ECO and why it is skipped), and
 `signoff-10 <signoff-10.rst>`_ (the top's loads and antennas on the global
 routes, and the router's markers beside a trunk), and
 `signoff-11 <signoff-11.rst>`_ (both levels from an empty build to sign-off), and
-`signoff-12 <signoff-12.rst>`_ (the lanes' idle gate and the top's ECO).
+`signoff-12 <signoff-12.rst>`_ (the lanes' idle gate and the top's ECO), and
+`signoff-13 <signoff-13.rst>`_ (the release run from an empty build, trunk-1 and the trunk's widening).

@@ -10,25 +10,31 @@ cycle, with a packed stream of candidate events. It is built in IHP SG13G2 at
 lanes, the shared fit solver, the event packer, the register port and the
 JTAG-controlled memory BIST.
 
-![Top after routing (run signoff-12): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-12_top.png)
+![Top after routing (run signoff-13): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-13_top.png)
 
-Both levels give **SIGNOFF PASS** with the release bars. The last run is
-signoff-12 (run record signoff-12): the top with the lanes' idle gate, built from
-synthesis at commit 11e16af and through its ECO at commit 49adcd1, on the lane of
-signoff-11, whose RTL and layout did not change and whose sign-off was run again.
-The lane passes with setup +0.0755 ns, hold +0.0494 ns and 45.4 mW. The top
-passes every item of its sign-off: setup +0.398 ns, hold +0.064 ns at fast,
-port skew 0.346 ns, no router marker, no antenna net, no load over 300 fF
-(worst 266.4 fF), DRC and LVS clean with the lanes as black boxes, and
-213.8 mW. runs/signoff.csv holds both levels' figures. The last run from an
-empty build is signoff-11 (commit b0b838b), before the idle gate.
+Release 1.0 is the release run signoff-13 (run record signoff-13), one `make
+signoff` from an empty build, begun at commit 23839b7 and finished at commit
+b4cf234. The commits between them change only the top's final stage, the way
+the project checks are run, the hand-off and the documents, so every earlier
+stage ran on the same files. Both levels give **SIGNOFF PASS** with the release
+bars. The lane passes with setup +0.0755 ns, hold +0.0494 ns and 45.4 mW. The
+top passes every item of its sign-off: setup +0.398 ns, hold +0.064 ns at fast,
+port skew 0.346 ns, no load over 300 fF (worst 266.4 fF), 213.8 mW, no router
+marker, no antenna net, DRC and LVS clean with the lanes as black boxes.
+runs/signoff.csv holds both levels' figures. The hand-off views, IR and EM
+reports and the netlist BIST and scan runs come from the same run.
 
-The design is **not yet released**. One of the project's own checks still
-misses and is listed in `signoff/pending` with its figure and cause: the clock
-trunks keep default-width segments where the router reaches the buffers' pins,
-which the installed router does on every wire of a non-default rule. Idle power
-(8.7% of full load, with the lanes' clock stopped) and flat timing across the hierarchy now pass, and no run from an
-empty build has yet been made at the commits of signoff-12.
+The design is **not signed off** as a whole, because one of the project's own
+checks misses after three different attempts and stays in `signoff/pending`
+with its figure and cause. The clock trunks should be twice the default width
+up to each lane clock pin, but 13 of 28 trunk nets keep a segment at the
+default width next to a pin. The installed router narrows every wire of a non-
+default rule at pins. The trunk's rule was first given back to the detailed
+router where the global router drops it (run route-1), then held while the ECO
+routes (run signoff-12), and the final stage now widens each narrowed path
+where the wide shape keeps its spacing (run signoff-13). The paths that remain
+run into the lanes' 0.2 um clock pins, beside supply vias or close to other
+wires. Every other project check passes.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. The lane's die is 1,488.48 x 990.36 um (1.474 mm2, 1.50:1)
@@ -38,33 +44,31 @@ need a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Figures come from the run records in `runs/` (the run named in each row). The
-last run is signoff-12 (the top from synthesis, the lane of signoff-11); the last
-run from an empty build is signoff-11 (commit b0b838b). Every timing figure
-rests on the SRAM's Liberty model, and the top is timed with the lane's own
-Liberty views.
+release run is signoff-13, from an empty build. Every timing figure rests on the
+SRAM's Liberty model, and the top is timed with the lane's own Liberty views.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-12 | met in RTL and gate-level simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns, top +0.398 ns in every mode and corner; flat +0.075 ns | run record signoff-12 | met at both levels and flat |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO; top +0.064 ns at fast after its ECO; flat +0.057 ns at worst (shift mode, fast) | run record signoff-12 | met at both levels and flat |
-| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers within 0.346 ns of the mean, clock slew 71.6 ps at typical | run record signoff-12 | met |
-| Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top passes, worst load 266.4 fF at `u_fit_solver.offset[1]` | run record signoff-12 | met |
-| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-12, `scripts/fit_round_trip.py` | met in RTL simulation |
-| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-11 | met |
-| Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-11 | Metal5 stays off the cell area, see the specification |
-| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-12 | met |
+| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-13 | met in RTL and gate-level simulation |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns, top +0.398 ns in every mode and corner; flat +0.075 ns | run record signoff-13 | met at both levels and flat |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO; top +0.064 ns at fast after its ECO; flat +0.057 ns at worst (shift mode, fast) | run record signoff-13 | met at both levels and flat |
+| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers within 0.346 ns of the mean, clock slew 71.6 ps at typical | run record signoff-13 | met |
+| Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top passes, worst load 266.4 fF at `u_fit_solver.offset[1]` | run record signoff-13 | met |
+| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-13, `scripts/fit_round_trip.py` | met in RTL simulation |
+| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-13 | met |
+| Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-13 | Metal5 stays off the cell area, see the specification |
+| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-13 | met |
 | Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, on the 5 nm grid | floorplan check, run signoff-3 | met |
-| Static IR | 2% a rail, shared between the levels | VDD 0.588% (lane 0.131% + top 0.457%), 0.734% at 1.25 times power; VSS 0.752% at 1.25 times | `scripts/ir_report.py` on run signoff-12 | met |
-| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 36.2% (Metal1 at a lane cell pin) | `scripts/em_check.py` on run signoff-12 | met; via limits read per cut |
-| Clock trunks | twice the default width to each lane clock pin | 27 of 28 trunk nets keep a few default-width segments at buffer pins, where the installed router narrows every rule wire at a pin | `scripts/clock_trunk.tcl` on run signoff-12 | missed |
-| Idle power | 15% of full load at most | 8.7% (13.01 of 150.44 mW): the lanes' clock stopped in the idle tail, the top 12.99 mW | `scripts/idle_power.py` on run signoff-12 | met |
-| Placed cells | about 77,000 | 97,921 (4 x 17,921 + 26,237, without fill) | run signoff-12 | above the estimate, scan, repair and diodes included |
+| Static IR | 2% a rail, shared between the levels | VDD 0.588% (lane 0.131% + top 0.457%), 0.734% at 1.25 times power; VSS 0.752% at 1.25 times | `scripts/ir_report.py` on run signoff-13 | met |
+| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 36.2% (Metal1 at a lane cell pin) | `scripts/em_check.py` on run signoff-13 | met; via limits read per cut |
+| Clock trunks | twice the default width to each lane clock pin | 13 of 28 trunk nets keep a default-width segment next to a pin: 4 into the lanes' 0.2 um clock pins, 2 beside supply vias, 7 within 0.24 um of another net's wire or of the net's own shape; the installed router narrows every rule wire at a pin and the final stage widens it where the spacing allows | `scripts/clock_trunk.tcl` on run signoff-13 | missed |
+| Idle power | 15% of full load at most | 8.7% (13.01 of 150.44 mW): the lanes' clock stopped in the idle tail, the top 12.99 mW | `scripts/idle_power.py` on run signoff-13 | met |
+| Placed cells | about 77,000 | 97,917 (4 x 17,921 + 26,233, without fill) | run signoff-13 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
-| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20); top 86.7% and 85% | run signoff-12 | met; two surviving top mutants change only when the lanes' idle gate closes, which the ports do not show |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.696% and 96.567% | run signoff-12 | met |
-| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short; top: no router marker or antenna net after its ECO, DRC and LVS pass with the lanes as black boxes | run record signoff-12 | met |
-| Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-12 | met |
+| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20); top 86.7% and 85% | run signoff-13 | met; two surviving top mutants change only when the lanes' idle gate closes, which the ports do not show |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.696% and 96.567% | run signoff-13 | met |
+| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short; top: no router marker or antenna net after its ECO, DRC and LVS pass with the lanes as black boxes | run record signoff-13 | met |
+| Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-13 | met |
 
 ## Documents
 
