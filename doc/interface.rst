@@ -294,11 +294,18 @@ carries the pixels of the same position as a test beat, for all four references.
    * - [64r+16l+15:64r+16l+8]
      - reference r, column 256l + 2c + 1
 
-``ref_tuser`` is high with the first beat of a frame. ``ref_tlast`` must be high
-on beat 127 of every line, counted from the beat with ``ref_tuser``, and low on
-every other beat. The block does not use ``ref_tlast`` to find lines. A beat on
-which it is wrong sets the sticky framing bit (STATUS bit 5) and is otherwise
-processed as usual.
+``ref_tuser`` is high with the first beat of a frame. A later beat with
+``ref_tuser`` starts the reference frame again at beat 0 of the band that it
+falls in, as ``test_sof`` does for the test stream. Such a beat must fall in the
+same band as the camera's ``test_sof``, because otherwise the two streams stay
+one band apart until the next re-arm, and a reference stream one band ahead
+gives wrong residuals without any mark.
+
+``ref_tlast`` must be high on beat 127 of every line, counted from the beat with
+``ref_tuser``, and low on every other beat. The block does not use ``ref_tlast``
+to find lines. A beat on which it is wrong sets the sticky framing bit (STATUS
+bit 5) and is otherwise processed as usual. Beats discarded before the first
+``ref_tuser`` after a re-arm are not checked.
 
 ``ref_tready`` is low during a core reset, while CTRL.enable is 0, from a BIST
 start request until the start is refused or the run is done, and while a lane
@@ -428,11 +435,15 @@ event of a band comes the band's close word, which is the only word with
      - band index in the frame, mod 512
 
 Events enter a 32-entry FIFO, up to 8 in a cycle, and leave at one word per
-cycle. The last free entry is reserved for close words. An event is written only
-when it leaves that entry free and no close word is waiting beyond the one
-written in the same cycle. Events that do not fit are dropped, the later ones in
-the order above first. Each dropped event sets STATUS bit 6, counts in
-DROP_COUNT and counts in its band's close word.
+cycle. The output register holds one word besides the 32 entries. The events of
+a residual word are admitted in the cycle after the word is on the residual
+port, against the entries free in that cycle, and an entry is free again from
+the first cycle in which its word is in the output register. The last free entry
+is reserved for close words. An event is written only when it leaves that entry
+free and no close word is waiting beyond the one written in the same cycle.
+Events that do not fit are dropped, the later ones in the order above first.
+Each dropped event sets STATUS bit 6, counts in DROP_COUNT and counts in its
+band's close word.
 
 A close word normally enters the FIFO in the cycle after its band's last
 residual word, behind that word's events. It waits in a queue instead when the
@@ -646,7 +657,8 @@ About 4 ``clk`` cycles after the TAP leaves Update-DR with the bit set,
 check of 16 ``clk`` cycles. The start is then refused if a band is still
 waiting or in a pass, a lane holds a partial band, a partial word or reference
 data beyond the last complete test band, or a test beat was forwarded to the
-lanes during the check (test beats are forwarded only while CTRL.enable is 1).
+lanes during the check (test beats are forwarded only while CTRL.enable is 1
+and, after a re-arm, from the beat with ``test_sof`` on).
 A refusal sets STATUS bit 4 and BIST_STATUS refused, and ``ref_tready`` resumes.
 Nothing stored is lost. Otherwise the run starts, CTRL.enable is cleared and
 held at 0, and writes to CTRL are ignored until the run ends. A start edge

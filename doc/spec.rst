@@ -355,9 +355,10 @@ discards the partial band.
 Four-slot schedule
 ------------------
 
-A 2-bit slot counter runs freely from reset and is identical in every lane.
-Every macro sees at most one access per slot. The cycle of an access is the cycle whose
-closing edge the macro samples.
+A 2-bit slot counter, identical in every lane, counts the cycles of the lanes'
+clock, so it stops while the lanes' idle gate is closed. Every macro sees at
+most one access per slot. The cycle of an access is the cycle whose closing edge
+the macro samples.
 
 .. list-table:: Slots
    :header-rows: 1
@@ -1147,11 +1148,11 @@ cells take part of Metal3.
      - both west lanes' south edges 208, top nets about 40
      - 248 (16%)
 
-The cuts stay near half full, which leaves room for the router's detours. The
-table counts the routes of the plan, through the strips. Since the lanes leave
-TopMetal1 to the top, the north lanes' south-edge nets cross the south lanes on
-TopMetal1 instead (run record route-2), and the global route of the top leaves
-an overflow of about 100 (run signoff-2), which the detailed router takes up.
+The table counts the routes of the plan, through the strips, and the use of
+each cut in the layout is not recorded. Since the lanes leave TopMetal1 to the
+top, the north lanes' south-edge nets cross the south lanes on TopMetal1 instead
+(run record route-2), and the global route of the top leaves a total overflow
+of 759 (run signoff-13), which the detailed router takes up.
 
 SRAM read path
 --------------
