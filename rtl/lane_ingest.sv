@@ -3,6 +3,7 @@ module lane_ingest (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_restart,
+  output logic         restart,
   input  logic         in_test_valid,
   input  logic         in_test_sof,
   input  logic [15:0]  in_test_data,
@@ -26,7 +27,6 @@ module lane_ingest (
 );
 
   // boundary registers
-  logic        restart;
   logic        test_valid;
   logic        test_sof;
   logic [15:0] test_beat;

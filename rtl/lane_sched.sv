@@ -2,6 +2,7 @@ module lane_sched (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  lane_id,
+  input  logic        restart,
   input  logic [10:0] test_position,
   input  logic        test_pending,
   input  logic        test_completing,
@@ -53,6 +54,7 @@ module lane_sched (
   logic [1:0]  slot;
   logic [7:0]  test_written;
   logic [7:0]  ref_written;
+  logic [10:0] ref_written_position;
   logic        test_write;
   logic        ref_write;
   logic        band_end;
@@ -72,6 +74,7 @@ module lane_sched (
   assign ref_write = slot == 2'd3 && (ref_pending || ref_completing);
   assign test_written = test_position[7:0] - {7'd0, test_pending};
   assign ref_written = ref_position[7:0] - {7'd0, ref_pending};
+  assign ref_written_position = ref_position - {10'd0, ref_pending};
   assign band_end = test_write && test_written[6:0] == 7'd127;
 
   // band timing from B, the write cycle of the last test word
@@ -112,8 +115,35 @@ module lane_sched (
   assign stats_half = stats_position[7];
   assign stats_key = {stats_position[10:7], stats_position[2:1], stats_position[6:3], stats_position[0]};
 
+  // a restart moves the reference position to the start of the next test band. the words that it skips stay
+  // unwritten for a pass that has still to read them, so they are kept as a gap until the pass has gone by
+  logic        gap;
+  logic [10:0] gap_start;
+  logic [3:0]  gap_end_band;
+  logic [10:0] restart_position;
+  logic        in_gap;
+
+  assign restart_position = {test_position[10:7], 7'd0};
+  assign in_gap = gap && !ahead_of(gap_start, stats_key) && ahead_of({gap_end_band, 7'd0}, stats_key);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap <= 1'b0;
+      gap_start <= '0;
+      gap_end_band <= '0;
+    end else if (restart && (gap || ahead_of(restart_position, ref_written_position))) begin
+      gap <= 1'b1;
+      gap_end_band <= test_position[10:7];
+      if (!gap) begin
+        gap_start <= ref_written_position;
+      end
+    end else if (stats_issue && !ahead_of({gap_end_band, 7'd0}, stats_key)) begin
+      gap <= 1'b0;
+    end
+  end
+
   // every reference word completed so far is written by the end of slot 0
-  assign underrun = stats_issue && !ahead_of(ref_position, stats_key);
+  assign underrun = stats_issue && (!ahead_of(ref_position, stats_key) || in_gap);
   assign first_underrun = underrun && (stats_start || !underrun_found[stats_half]);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -52,6 +52,7 @@ module mrm_lane (
   );
 
   // write side
+  logic         restart;
   logic         write_slot;
   logic         ref_window_allowed;
   logic [10:0]  test_position;
@@ -71,6 +72,7 @@ module mrm_lane (
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .in_restart(in_restart),
+    .restart(restart),
     .in_test_valid(in_test_valid),
     .in_test_sof(in_test_sof),
     .in_test_data(in_test_data),
@@ -115,6 +117,7 @@ module mrm_lane (
     .clk(clk),
     .rst_n(lane_rst_n),
     .lane_id(lane_id),
+    .restart(restart),
     .test_position(test_position),
     .test_pending(test_pending),
     .test_completing(test_completing),
