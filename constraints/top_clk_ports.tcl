@@ -36,8 +36,9 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $budget(scan) $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
-# the core reset is asynchronous and reaches only its synchroniser (and in test mode every core register),
-# so it gets a bound of one period of the mode's clk instead of an input delay and has no hold check. in
-# shift mode that is the tester's 40 ns, at whose rate the tester drives the reset
+# the core reset is asynchronous and reaches only its synchronisers on clk and reg_clk (and in test mode
+# every core register and the register port's handshake), so it gets a bound of one period of the mode's clk
+# instead of an input delay and has no hold check. in shift mode that is the tester's 40 ns, at whose rate
+# the tester drives the reset
 set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -39,6 +39,7 @@ module mrm_top (
 
   logic          core_rst_n;
   logic          reg_domain_rst_n;
+  logic          reg_core_rst_n;
   logic          tap_rst_n;
 
   logic          lane_restart;
@@ -122,6 +123,14 @@ module mrm_top (
     .async_rst_n(reg_rst_n),
     .test_mode(test_mode),
     .sync_rst_n(reg_domain_rst_n)
+  );
+
+  // the core reset as seen by the register port's handshake
+  mrm_reset_sync u_reg_core_reset (
+    .clk(reg_clk),
+    .async_rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(reg_core_rst_n)
   );
 
   mrm_reset_sync u_tap_reset (
@@ -401,6 +410,7 @@ module mrm_top (
   reg_port u_reg_port (
     .reg_clk(reg_clk),
     .rst_n(reg_domain_rst_n),
+    .core_rst_n(reg_core_rst_n),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),

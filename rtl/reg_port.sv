@@ -1,6 +1,7 @@
 module reg_port (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -25,6 +26,7 @@ module reg_port (
   } state_t;
 
   state_t     state;
+  logic       handshake_rst_n;
   logic       reg_req_q;
   logic       ack_sync;
   logic       alive_sync;
@@ -32,20 +34,24 @@ module reg_port (
   logic       payload_clk;
   logic       rdata_clk;
 
+  // a core reset also clears the handshake, at once, so that no acknowledge from before it reaches the host
+  // and a request still held is performed again once the core is out of reset
+  assign handshake_rst_n = rst_n & core_rst_n;
+
   // a stale acknowledge reads as busy until the synchroniser has refilled after reset
   mrm_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b1)
   ) u_ack_sync (
     .clk(reg_clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .async_in(core_ack),
     .sync_out(ack_sync)
   );
 
   mrm_sync u_alive_sync (
     .clk(reg_clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .async_in(core_alive),
     .sync_out(alive_sync)
   );
@@ -67,8 +73,8 @@ module reg_port (
   // handshake
   assign accept = ack_sync & alive_sync;
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge reg_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       reg_req_q <= 1'b0;
       state <= IDLE;
       request <= 1'b0;

@@ -103,7 +103,7 @@ module top_input (
   // frame lock after re-arm
   assign ref_taken = ref_tvalid_q & ref_tready_q;
   assign test_active = test_valid_q & enable & enable_q & !bist_run & (test_sof_q | test_locked);
-  assign ref_pass = ref_taken & enable & enable_q & (ref_tuser_q | ref_locked);
+  assign ref_pass = ref_taken & (ref_tuser_q | ref_locked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,9 +114,15 @@ module top_input (
       enable_q <= enable;
       if (!enable) begin
         test_locked <= 1'b0;
-        ref_locked <= 1'b0;
       end else begin
         test_locked <= test_locked | test_active;
+      end
+
+      // tready is registered from enable, so beats are still taken for two edges after enable falls. they
+      // pass under the lock, which is dropped once no taken beat is left
+      if (!enable && !ref_taken) begin
+        ref_locked <= 1'b0;
+      end else begin
         ref_locked <= ref_locked | ref_pass;
       end
     end
