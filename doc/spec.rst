@@ -1206,7 +1206,12 @@ by a blockage during grid generation, which leaves the TopMetal1 tracks between
 the lanes' straps to signals. The TopMetal2 straps take at most a third of the
 TopMetal2 tracks over a lane, so the east lanes' inputs keep about 164 tracks
 per lane height. The top's only supply pins are five taps per rail on
-TopMetal2, three on the north ring and two on the south ring. Strap widths and
+TopMetal2, three on the north ring and two on the south ring. The taps stand in
+pairs of a VDD and a VSS tap 60 um apart, each 20 um wide and drawn from its
+ring out to the die edge. A VSS tap passes the outer VDD ring through a gap of
+26 um cut in it, so a chip strap reaches every tap on TopMetal2 without
+crossing the other rail. The VDD ring's pieces between the gaps stay joined
+through the TopMetal1 straps and the ring's TopMetal1 sides. Strap widths and
 pitches of both levels are set in the flow's settings and are held to the drop
 and current density limits below.
 
@@ -1624,8 +1629,9 @@ variation, and hold at the fast corner as well.
      - as in the floorplan sections and the interface document
      - floorplan check script
    * - supply taps
-     - five a rail on TopMetal2, three north and two south
-     - project script on the top's database
+     - five a rail on TopMetal2, three north and two south, each reaching the
+       die edge clear of the other rail
+     - floorplan check script on the top's database
    * - static drop
      - 0.48% (lane) and 1.12% (top) at the workload power
      - sign-off static drop

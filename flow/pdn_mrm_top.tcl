@@ -157,16 +157,19 @@ foreach blockage $lane_blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# supply taps on the ring, three north and two south for each rail
+# supply taps, three north and two south for each rail, in pairs of a VDD and a VSS tap. every tap runs on
+# TopMetal2 from its ring to the die edge, and a VSS tap passes the outer VDD ring through a gap cut in it, so
+# that a chip strap reaches each tap without crossing the other rail. the VDD ring stays joined through the
+# TopMetal1 straps, and its vias to TopMetal1 under a gap go with the gap
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set core_width [$core dx]
-foreach {name type} {VDD POWER VSS GROUND} {
-  set net [$block findNet $name]
+set die [$block getDieArea]
+proc ring_sides {net} {
   set north ""
   set south ""
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire getDX] <= $core_width} continue
+      if {[$wire isVia] || [$wire getTechLayer] ne $::layer || [$wire getDX] <= $::core_width} continue
       if {$north eq "" || [$wire yMin] > [$north yMin]} {
         set north $wire
       }
@@ -175,17 +178,84 @@ foreach {name type} {VDD POWER VSS GROUND} {
       }
     }
   }
-  set bterm [odb::dbBTerm_create $net $name]
+  return [list $north $south]
+}
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+lassign [ring_sides $vdd] vdd_north vdd_south
+lassign [ring_sides $vss] vss_north vss_south
+if {"" in [list $vdd_north $vdd_south $vss_north $vss_south]} {
+  fail "the core ring has no TopMetal2 side for VDD or VSS"
+}
+if {[$vss_north yMax] >= [$vdd_north yMin] || [$vss_south yMin] <= [$vdd_south yMax]} {
+  fail "the VSS ring is not inside the VDD ring"
+}
+
+set half [expr {round($tap_length * $dbu / 2)}]
+set pair_offset [expr {round($tap_pair_offset * $dbu)}]
+set gap_spacing [expr {round($tap_gap_spacing * $dbu)}]
+set terms [dict create]
+foreach {net type} [list $vdd POWER $vss GROUND] {
+  set bterm [odb::dbBTerm_create $net [$net getName]]
   $bterm setSigType $type
   $bterm setIoType INOUT
-  foreach {wire count} [list $north $north_taps $south $south_taps] {
-    for {set tap 1} {$tap <= $count} {incr tap} {
-      # on the 5 nm manufacturing grid, which a plain fraction of the ring misses (an off-grid pin in run signoff-2)
-      set x [expr {round(([$wire xMin] + [$wire getDX] * $tap / ($count + 1.0)) / 10.0) * 10}]
-      set half [expr {round($tap_length * $dbu / 2)}]
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $layer [expr {$x - $half}] [$wire yMin] [expr {$x + $half}] [$wire yMax]
-      $pin setPlacementStatus FIRM
+  dict set terms [$net getName] $bterm
+}
+
+proc add_tap {net swire bottom top x} {
+  set x0 [expr {$x - $::half}]
+  set x1 [expr {$x + $::half}]
+  odb::dbSBox_create $swire $::layer $x0 $bottom $x1 $top STRIPE
+  set pin [odb::dbBPin_create [dict get $::terms [$net getName]]]
+  odb::dbBox_create $pin $::layer $x0 $bottom $x1 $top
+  $pin setPlacementStatus FIRM
+}
+
+proc cut_gap {net bottom top x} {
+  set x0 [expr {$x - $::half - $::gap_spacing}]
+  set x1 [expr {$x + $::half + $::gap_spacing}]
+  set pieces 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire yMax] <= $bottom || [$wire yMin] >= $top || [$wire xMax] <= $x0 || [$wire xMin] >= $x1} continue
+      if {[$wire isVia]} {
+        if {[[$wire getBlockVia] getTopLayer] eq $::layer} {
+          odb::dbSBox_destroy $wire
+        }
+        continue
+      }
+      if {[$wire getTechLayer] ne $::layer} continue
+      if {[$wire xMin] >= $x0 || [$wire xMax] <= $x1} {
+        fail "the gap at x [expr {$x / double($::dbu)}] um reaches the end of a VDD ring piece"
+      }
+      odb::dbSBox_create $swire $::layer [$wire xMin] [$wire yMin] $x0 [$wire yMax] RING
+      odb::dbSBox_create $swire $::layer $x1 [$wire yMin] [$wire xMax] [$wire yMax] RING
+      odb::dbSBox_destroy $wire
+      incr pieces
     }
+  }
+  if {$pieces != 1} {
+    fail "the gap at x [expr {$x / double($::dbu)}] um cuts $pieces VDD ring sides"
+  }
+}
+
+# north taps run up from the ring's lower edge, south taps down from its upper edge
+set sides [list \
+  [list $north_taps $vdd_north $vss_north [$vdd_north yMin] [$vss_north yMin] [$die yMax] [$die yMax]] \
+  [list $south_taps $vdd_south $vss_south [$die yMin] [$die yMin] [$vdd_south yMax] [$vss_south yMax]]]
+foreach side $sides {
+  lassign $side count vdd_ring vss_ring vdd_bottom vss_bottom vdd_top vss_top
+  set x_min [$vdd_ring xMin]
+  set width [$vdd_ring getDX]
+  set ring_bottom [$vdd_ring yMin]
+  set ring_top [$vdd_ring yMax]
+  set vdd_swire [$vdd_ring getSWire]
+  set vss_swire [$vss_ring getSWire]
+  for {set tap 1} {$tap <= $count} {incr tap} {
+    # on the 5 nm manufacturing grid, which a plain fraction of the ring misses (an off-grid pin in run signoff-2)
+    set x [expr {round(($x_min + $width * $tap / ($count + 1.0)) / 10.0) * 10}]
+    add_tap $vdd $vdd_swire $vdd_bottom $vdd_top [expr {$x - $pair_offset}]
+    cut_gap $vdd $ring_bottom $ring_top [expr {$x + $pair_offset}]
+    add_tap $vss $vss_swire $vss_bottom $vss_top [expr {$x + $pair_offset}]
   }
 }

@@ -100,6 +100,34 @@ proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# a supply tap must be reachable by a strap from outside the die on its own layer: it reaches the edge that it
+# faces, since the abstract blocks the rest of the outline, and no shape of another net lies across it there
+proc tap_blocked {net shape} {
+  set layer [$shape getTechLayer]
+  set box [box_list $shape]
+  lassign $box x0 y0 x1 y1
+  switch [nearest_edge $box] {
+    north { set path [list $x0 $y0 $x1 $::die_top]; set reached [expr {$y1 >= $::die_top}] }
+    south { set path [list $x0 $::die_bottom $x1 $y1]; set reached [expr {$y0 <= $::die_bottom}] }
+    west { set path [list $::die_left $y0 $x1 $y1]; set reached [expr {$x0 <= $::die_left}] }
+    default { set path [list $x0 $y0 $::die_right $y1]; set reached [expr {$x1 >= $::die_right}] }
+  }
+  foreach other [$::block getNets] {
+    if {$other eq $net} continue
+    foreach swire [$other getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $layer && [overlaps $path [box_list $wire]]} {
+          return "crossed by [$other getName]"
+        }
+      }
+    }
+  }
+  if {!$reached} {
+    return "short of the [nearest_edge $box] edge"
+  }
+  return ""
+}
+
 set die [box_list [$block getDieArea]]
 set core [box_list [$block getCoreArea]]
 lassign $die die_left die_bottom die_right die_top
@@ -363,10 +391,17 @@ foreach net $supplies {
   set north 0
   set south 0
   set other 0
+  set tap_count 0
+  set blocked {}
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach shape [$bpin getBoxes] {
         lappend layers [[$shape getTechLayer] getName]
+        incr tap_count
+        set reason [tap_blocked $net $shape]
+        if {$reason ne ""} {
+          lappend blocked "[format {(%.2f, %.2f)} [microns [$shape xMin]] [microns [$shape yMin]]] $reason"
+        }
       }
       switch [nearest_edge [box_list [$bpin getBBox]]] {
         north { incr north }
@@ -379,6 +414,8 @@ foreach net $supplies {
   check supply_pins_$name [expr {$layers eq [dict get $target supply_layer]}] "pins on [expr {$layers eq {} ? "no layer" : $layers}], expected [dict get $target supply_layer]"
   if {$level eq "mrm_top"} {
     check supply_taps_$name [expr {$north == 3 && $south == 2 && $other == 0}] "$north taps north, $south south, $other elsewhere, expected 3 and 2"
+    check supply_tap_access_$name [expr {[llength $blocked] == 0 && $tap_count > 0}] \
+      "[expr {$tap_count - [llength $blocked]}] of $tap_count taps reach the die edge clear of other nets[expr {$blocked eq {} ? "" : ", not: [join $blocked {, }]"}]"
   }
   if {[$net getSWires] ne {}} {
     set above {}

@@ -79,5 +79,40 @@ if [ -f "$database" ]; then
 fi
 expect_failure faulty_database "$fault" DATABASE="$out/faulty.odb" SETTINGS="$settings"
 
+# a database copy with the northmost VSS tap back on its ring and the VDD ring closed in front of it
+if [ "$level" = mrm_top ]; then
+  cat > "$out/tap_fault.tcl" <<'EOF'
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+set ring ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [$wire getTechLayer] eq $layer && ($ring eq "" || [$wire yMin] > [$ring yMin])} {
+      set ring $wire
+    }
+  }
+}
+set top ""
+foreach bpin [[$block findBTerm VSS] getBPins] {
+  foreach box [$bpin getBoxes] {
+    if {$top eq "" || [$box yMax] > [lindex $top 3]} {
+      set top [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $bpin $box]
+    }
+  }
+}
+lassign $top x0 y0 x1 y1 tap shape
+odb::dbBox_destroy $shape
+odb::dbBox_create $tap $layer $x0 $y0 $x1 [expr {[$ring yMin] - 2000}]
+odb::dbSBox_create [$ring getSWire] $layer [expr {$x0 - 3000}] [$ring yMin] [expr {$x1 + 3000}] [$ring yMax] RING
+write_db $::env(FAULTY)
+EOF
+  rm -f "$out/tap_faulty.odb"
+  if [ -f "$database" ]; then
+    env DATABASE="$database" FAULTY="$out/tap_faulty.odb" openroad -no_init -no_splash -exit "$out/tap_fault.tcl" > "$out/tap_fault.log" 2>&1 || true
+  fi
+  expect_failure tap_behind_ring supply_tap_access_VSS DATABASE="$out/tap_faulty.odb" SETTINGS="$settings"
+fi
+
 echo "floorplan check self-test of $level: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

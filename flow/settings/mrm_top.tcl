@@ -43,6 +43,10 @@ set topmetal2_strap_pitch 75.6
 set north_taps 3
 set south_taps 2
 set tap_length 20.0
+# a VDD and a VSS tap stand this far either side of each tap position, and the VSS tap's gap in the VDD ring
+# keeps this spacing to the ring's ends
+set tap_pair_offset 30.0
+set tap_gap_spacing 3.0
 
 # scan
 set scan_chains {clk {16 17 18 19 20 21 22} reg_clk {23} tck {24}}
@@ -120,8 +124,8 @@ set clock_wire_layers {Metal2 Metal3 Metal4 Metal5}
 set congestion_iterations 10
 # jumpers on the global routes split runs that would break the antenna rule by this many percent less
 set antenna_jumper_margin 30
-# with TopMetal1 free over the lanes about 100 to 300 remain (runs top-9 and top-10), which the detailed
-# router takes up
+# with TopMetal1 free over the lanes some overflow remains below this limit, which the detailed router takes
+# up. each run record gives its run's figure
 set overflow_limit 1000
 set antenna_cell sg13g2_antennanp
 
