@@ -49,7 +49,7 @@ reason = "the payload is held from the request until the acknowledge and is capt
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_ack", "core_alive"]
-reason = "the acknowledge level and the core's out-of-reset level into reg_clk"
+reason = "the acknowledge level, and the level that the core raises at its first clk edge out of reset, into reg_clk. The handshake does not learn of a core reset from them, since they reach reg_clk two edges late; the reset clears the handshake directly (the core reset's entry below)"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,6 +73,13 @@ from = ["bist_fail"]
 reason = "the fail bits are held once the run has ended and are captured when the synchronised done is seen"
 
 # resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reg_core_reset.stage1", "u_reg_core_reset.stage2"]
+modes = ["func", "bist"]
+reason = "the core reset also clears the register port's handshake and its acknowledge and alive synchronisers: asserted at once, so no acknowledge from before the reset reaches the host, and released on reg_clk through a synchroniser of its own"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n", "trst_n"]
