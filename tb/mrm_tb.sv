@@ -5,6 +5,8 @@ module mrm_tb;
   localparam int BEATS_PER_LINE = 128;
   localparam int WORDS_PER_BAND = 512;
   localparam int WORDS_PER_TILE = 32;
+  localparam int BEATS_PER_BAND = 4 * BEATS_PER_LINE;
+  localparam int TILES_PER_BAND = WORDS_PER_BAND / WORDS_PER_TILE;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_CANDIDATES = 65536;
@@ -131,10 +133,14 @@ module mrm_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // a test may change the period between accesses
+  real reg_clk_period;
+
   initial begin
+    reg_clk_period = 20.0;
     reg_clk = 1'b0;
     #3.3;
-    forever #10 reg_clk = ~reg_clk;
+    forever #(reg_clk_period / 2.0) reg_clk = ~reg_clk;
   end
 
   initial begin
@@ -352,6 +358,50 @@ module mrm_tb;
   realtime first_res_time;
   realtime last_res_time;
 
+  // first underrun tile of each lane in one band of the case, TILES_PER_BAND for none
+  int underrun_band;
+  int underrun_tile [4];
+
+  task automatic expect_underrun(input int band, input int tile);
+    underrun_band = band;
+    for (int lane = 0; lane < 4; lane++)
+      underrun_tile[lane] = tile;
+  endtask
+
+  // the references stop for good before this beat of the band, so a gap above line 3 leaves every
+  // line-3 word missing, tile 0's among them
+  function automatic int first_missing_tile(input int beat);
+    if (beat >= BEATS_PER_BAND)
+      return TILES_PER_BAND;
+    if (beat / BEATS_PER_LINE < 3)
+      return 0;
+    return (beat % BEATS_PER_LINE) / 8;
+  endfunction
+
+  function automatic bit lane_underran(input int word, input int lane);
+    return word / WORDS_PER_BAND == underrun_band && (word % WORDS_PER_BAND) / WORDS_PER_TILE >= underrun_tile[lane];
+  endfunction
+
+  function automatic bit underrun_marked(input int word);
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_underran(word, lane))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_underrun_word(input logic [82:0] expected, input int in_band);
+    int tile;
+    tile = in_band / WORDS_PER_TILE;
+    if (res_bad !== underrun_marked(res_next))
+      fail($sformatf("residual word %0d (band word %0d, tile %0d): res_bad %b, expected %b with the first underrun at tiles %0d %0d %0d %0d of lanes 0 to 3",
+                     res_next, in_band, tile, res_bad, underrun_marked(res_next),
+                     underrun_tile[0], underrun_tile[1], underrun_tile[2], underrun_tile[3]));
+    for (int lane = 0; lane < 4; lane++)
+      if (!lane_underran(res_next, lane) && res_data[20 * lane +: 20] !== expected[20 * lane +: 20])
+        fail($sformatf("residual word %0d (band word %0d, tile %0d): lane %0d %h, expected %h", res_next, in_band, tile, lane,
+                       res_data[20 * lane +: 20], expected[20 * lane +: 20]));
+  endtask
+
   task automatic check_residual();
     logic [82:0] expected;
     int in_band;
@@ -380,7 +430,9 @@ module mrm_tb;
     if (res_sof !== expected[82] || res_sob !== expected[81])
       fail($sformatf("residual word %0d: sof/sob %b%b, expected %b%b", res_next, res_sof, res_sob, expected[82], expected[81]));
     seen_bad[res_next] = res_bad;
-    if (expect_bad) begin
+    if (res_next / WORDS_PER_BAND == underrun_band) begin
+      check_underrun_word(expected, in_band);
+    end else if (expect_bad) begin
       if (!res_bad)
         fail($sformatf("residual word %0d: not marked bad", res_next));
       if (res_data !== expected[79:0])
@@ -427,7 +479,14 @@ module mrm_tb;
 
   function automatic bit optional_event(input int index);
     // a lane 0 event of a marked word may differ, since its references were missing
-    return allow_bad && seen_bad[event_word[index]] && cand_memory[index][9:8] == 2'd0;
+    return (allow_bad && seen_bad[event_word[index]] && cand_memory[index][9:8] == 2'd0)
+           || lane_underran(event_word[index], cand_memory[index][9:8]);
+  endfunction
+
+  // an event from a lane's underrun tiles, which were computed from old memory contents
+  function automatic bit underrun_event(input logic [31:0] data);
+    return data[30] && cand_next < cand_end && event_word[cand_next] / WORDS_PER_BAND == underrun_band
+           && int'(data[7:4]) >= underrun_tile[data[9:8]];
   endfunction
 
   function automatic bit band_was_bad(input int index);
@@ -442,6 +501,7 @@ module mrm_tb;
   task automatic receive_close(input logic [31:0] data);
     logic [32:0] expected;
     bit bad;
+    bit underrun;
     int dropped;
     while (cand_next < cand_end && !cand_memory[cand_next][31]) begin
       if (!optional_event(cand_next))
@@ -454,10 +514,13 @@ module mrm_tb;
     end
     expected = cand_memory[cand_next];
     bad = band_was_bad(cand_next);
+    underrun = event_word[cand_next] / WORDS_PER_BAND == underrun_band;
     dropped = band_missing > 255 ? 255 : band_missing;
     if (data[31:29] !== {1'b1, bad, expected[29]} || data[28:17] !== 12'd0 || data[8:0] !== expected[8:0])
       fail($sformatf("candidate %0d: close word %h, expected %h with bad %b", cand_next, data, expected[31:0], bad));
-    if (!(allow_bad && bad) && data[16:9] !== dropped[7:0])
+    if (underrun && data[30] !== underrun_marked(event_word[cand_next]))
+      fail($sformatf("candidate %0d: close word %h, underrun bit 30 expected %b", cand_next, data, underrun_marked(event_word[cand_next])));
+    if (!((allow_bad || underrun) && bad) && data[16:9] !== dropped[7:0])
       fail($sformatf("candidate %0d: close word %h reports %0d drops, %0d events missing", cand_next, data, data[16:9], band_missing));
     missing_total += band_missing;
     band_missing = 0;
@@ -466,7 +529,7 @@ module mrm_tb;
 
   task automatic receive_event(input logic [31:0] data);
     logic [31:0] expected;
-    if (allow_bad && data[30] && data[9:8] == 2'd0) begin
+    if ((allow_bad && data[30] && data[9:8] == 2'd0) || underrun_event(data)) begin
       wild_received++;
       return;
     end
@@ -626,6 +689,12 @@ module mrm_tb;
   longint last_access_cycle;
   longint last_reset_cycle;
 
+  // reference handshake, each the cycle before the rising edge it describes
+  bit reference_ready_before;
+  longint reference_ready_cycle;
+  longint reference_ready_rise_cycle;
+  longint reference_taken_cycle;
+
   task automatic wait_quiet(input int cycles);
     @(negedge clk);
     while (cycle < last_camera_cycle + cycles || cycle < last_reference_cycle + cycles
@@ -651,6 +720,14 @@ module mrm_tb;
       last_camera_cycle = cycle;
     if (ref_tvalid)
       last_reference_cycle = cycle;
+    if (ref_tready) begin
+      reference_ready_cycle = cycle;
+      if (!reference_ready_before)
+        reference_ready_rise_cycle = cycle;
+    end
+    if (ref_tvalid && ref_tready)
+      reference_taken_cycle = cycle;
+    reference_ready_before = ref_tready;
     if (reg_req || reg_ack)
       last_access_cycle = cycle;
     if (!rst_n)
@@ -662,6 +739,12 @@ module mrm_tb;
     if (checking && reg_ack && (!rst_n || !reg_rst_n))
       fail("register acknowledge while its reset is asserted");
   end
+
+  realtime reg_ack_seen_time;
+  realtime reg_clk_rise_time;
+
+  always @(posedge reg_clk)
+    reg_clk_rise_time = $realtime;
 
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             input bit at_once, output logic [31:0] read_data, output bit done);
@@ -681,8 +764,10 @@ module mrm_tb;
         reg_req = 1'b0;
         return;
       end
-      if (reg_ack)
+      if (reg_ack) begin
+        reg_ack_seen_time = $realtime;
         break;
+      end
       waited++;
       if (waited > REG_TIMEOUT + (rst_n ? 0 : 2000)) begin
         fail($sformatf("no acknowledge for register %h", address));
@@ -1480,6 +1565,296 @@ module mrm_tb;
     check_clean(bands_per_frame, -1);
   endtask
 
+  // underrun bits and count of the lanes expected to underrun in one band, cleared afterwards
+  task automatic check_underrun_registers(input string name);
+    int lanes;
+    int count;
+    int value;
+    lanes = 0;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (underrun_tile[lane] < TILES_PER_BAND) begin
+        lanes |= 1 << lane;
+        count++;
+      end
+    read_field(REG_STATUS, 32'hF, value);
+    if (value != lanes)
+      fail($sformatf("%s: STATUS underrun bits %b, expected %b", name, value[3:0], lanes[3:0]));
+    read_field(REG_UNDERRUN_COUNT, 32'hFFFF, value);
+    if (value != count)
+      fail($sformatf("%s: UNDERRUN_COUNT %0d, expected %0d", name, value, count));
+    reg_write(REG_STATUS, 32'hF);
+    reg_write(REG_UNDERRUN_COUNT, 32'h0);
+  endtask
+
+  // register access across a core reset
+  localparam logic [31:0] THRESHOLD_BEFORE = 32'hC7;
+  localparam logic [31:0] THRESHOLD_WRITTEN = 32'h5A;
+  bit watch_access_reset;
+  string access_case;
+
+  always @(reg_clk) begin
+    if (checking && watch_access_reset && !rst_n && reg_ack) begin
+      fail($sformatf("reset_access: reg_ack high at a reg_clk edge in a core reset, %s", access_case));
+      watch_access_reset = 1'b0;
+    end
+  end
+
+  // one read or write of THRESHOLD with a core reset start clk cycles after the request rises, or with
+  // start below 0 at the first clk edge after reg_ack rises. both reset edges fall an odd picosecond
+  // after a clk edge, which keeps them off every reg_clk edge, so the host's view of the order is
+  // never a race
+  task automatic access_across_reset(input logic write, input int start, output bit ack_waiting, output bit missed);
+    logic [31:0] value;
+    logic [31:0] after;
+    bit done;
+    realtime reset_time;
+    string kind;
+    string moment;
+    kind = "read";
+    if (write)
+      kind = "write";
+    moment = "as reg_ack rises";
+    if (start >= 0)
+      moment = $sformatf("%0d clk cycles after the request", start);
+    reg_write(REG_THRESHOLD, THRESHOLD_BEFORE);
+    access_case = $sformatf("%s of THRESHOLD at reg_clk %0.0f ns, core reset %s", kind, reg_clk_period, moment);
+    fork
+      reg_access(write, REG_THRESHOLD, THRESHOLD_WRITTEN, 1'b0, value, done);
+      begin
+        wait (reg_req);
+        if (start < 0)
+          wait (reg_ack);
+        repeat (start < 0 ? 1 : start) @(negedge clk);
+        #1.001;
+        ack_waiting = reg_req && reg_ack;
+        missed = !reg_req && !reg_ack;
+        reset_time = $realtime;
+        rst_n = 1'b0;
+        armed = 1'b0;
+        expect_nothing();
+        watch_core_reset = 1'b1;
+        watch_access_reset = 1'b1;
+        repeat (start < 0 ? 7 : 2 + start % 11) @(negedge clk);
+        #1.001;
+        rst_n = 1'b1;
+        watch_core_reset = 1'b0;
+        watch_access_reset = 1'b0;
+      end
+    join
+    if (!done)
+      return;
+
+    // the host took the acknowledge before the reset, so the access ended there. a write may still be
+    // performed again after the reset, because its request had not yet fallen at the core
+    if (reg_ack_seen_time < reset_time) begin
+      if (!write && value !== THRESHOLD_BEFORE)
+        fail($sformatf("reset_access: read returns %h, expected %h, %s", value, THRESHOLD_BEFORE, access_case));
+      reg_read(REG_THRESHOLD, after);
+      if (after !== THRESHOLD_RESET && !(write && after === THRESHOLD_WRITTEN))
+        fail($sformatf("reset_access: THRESHOLD reads %h after the %s", after, access_case));
+    end else begin
+      if (!write && value !== THRESHOLD_RESET)
+        fail($sformatf("reset_access: read returns %h, expected %h, %s", value, THRESHOLD_RESET, access_case));
+      check_reg(REG_THRESHOLD, 32'hFF, write ? THRESHOLD_WRITTEN : THRESHOLD_RESET, {"reset_access: THRESHOLD after the ", access_case});
+    end
+  endtask
+
+  // the reset moves one clk cycle later at each step until the whole handshake is over before it. the
+  // access's own timing moves with the phase of the two clocks, so a step can pass over the few ns in
+  // which reg_ack waits for the host, and a last access meets that case directly
+  task automatic sweep_access_reset(input logic write);
+    bit ack_waiting;
+    bit ack_met;
+    bit missed;
+    bit unused;
+    int start;
+    int failed;
+    int errors_before;
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    ack_met = 1'b0;
+    missed = 1'b0;
+    failed = 0;
+    for (start = 0; start < 200 && !missed; start++) begin
+      errors_before = errors;
+      access_across_reset(write, start, ack_waiting, missed);
+      ack_met |= ack_waiting;
+      if (errors != errors_before)
+        failed++;
+    end
+    errors_before = errors;
+    access_across_reset(write, -1, ack_waiting, unused);
+    ack_met |= ack_waiting;
+    $display("reset_access: %s at reg_clk %0.0f ns, core reset from 0 to %0d clk cycles after the request and as reg_ack rises, %0d of %0d failed",
+             kind, reg_clk_period, start - 1, failed + (errors != errors_before), start + 1);
+    if (!missed)
+      fail($sformatf("reset_access: %s at reg_clk %0.0f ns still met the core reset %0d cycles after the request", kind,
+                     reg_clk_period, start - 1));
+    if (!ack_met)
+      fail($sformatf("reset_access: %s at reg_clk %0.0f ns, no core reset began while reg_ack waited for the host", kind,
+                     reg_clk_period));
+  endtask
+
+  task automatic test_reset_access();
+    real periods [2];
+    periods = '{20.0, 53.0};
+    foreach (periods[index]) begin
+      @(posedge reg_clk);
+      reg_clk_period = periods[index];
+      sweep_access_reset(1'b0);
+      sweep_access_reset(1'b1);
+    end
+    @(posedge reg_clk);
+    reg_clk_period = 20.0;
+  endtask
+
+  // band 0 with its references stopped for good before beat stop and the camera on into band 1, then
+  // CTRL.enable written 0 and 1 rearm_wait cycles after the camera's last beat. with rest, the frame's
+  // other references follow the re-arm without ref_tuser and are discarded
+  task automatic rearm_pass(input int stop, input int trail, input int rearm_wait, input bit rest, input bit late);
+    int tile;
+    int word;
+    int errors_before;
+    longint last_test_cycle;
+    longint band_cycle;
+    longint lanes_cycle;
+    longint missing_read;
+    errors_before = errors;
+    tile = first_missing_tile(stop);
+    word = 6 + (stop % BEATS_PER_LINE / 4) % 2;
+    expect_nothing();
+    expect_bands(0, 0, 1);
+    expect_underrun(0, tile);
+    res_received = 0;
+    start_streams(0, BEATS_PER_BAND + 16, 0, 0, stop, trail);
+    while (cam_sent < cam_count)
+      @(negedge clk);
+    last_test_cycle = first_camera_cycle + BEATS_PER_BAND;
+    repeat (rearm_wait) @(negedge clk);
+    reg_write(REG_CTRL, 32'd0);
+    reg_write(REG_CTRL, 32'd1);
+    lanes_cycle = reference_ready_rise_cycle + 1;
+    if (rest)
+      ref_count = beats_per_frame;
+    wait_streams();
+    wait_drain();
+
+    // lane 0 reads the first word that lacks references at B + 32j + 1 + 4w, and B is 109 cycles
+    // before the band's first residual word
+    band_cycle = first_res_cycle - 109;
+    missing_read = band_cycle + 32 * tile + 1 + 4 * word;
+    $display("rearm_underrun: references stop before beat %0d (tile %0d), trail %0d, after the last test beat of band 0 the re-arm reaches the lanes in %0d cycles and lane 0 reads the first missing word in %0d",
+             stop, tile, trail, lanes_cycle - last_test_cycle, missing_read - last_test_cycle);
+    if (late ? lanes_cycle < band_cycle + 640 : lanes_cycle <= band_cycle || lanes_cycle >= missing_read)
+      fail($sformatf("rearm_underrun: re-arm at the lanes %0d cycles after the band's write cycle, outside the %s", lanes_cycle - band_cycle,
+                     late ? "idle time after its passes" : "statistics pass ahead of the first missing word"));
+    check_underrun_registers("rearm_underrun");
+    $display("rearm_underrun: pass with the stop before beat %0d and a re-arm %0d cycles after the camera, %0d errors", stop,
+             rearm_wait, errors - errors_before);
+  endtask
+
+  task automatic test_rearm_underrun();
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    arm();
+
+    // the re-arm after the passes have ended
+    rearm_pass(461, 17, 1500, 1'b0, 1'b1);
+    rearm_pass(508, 30, 1500, 1'b1, 1'b1);
+
+    // the re-arm during the statistics pass
+    rearm_pass(420, 0, 0, 1'b0, 1'b0);
+    rearm_pass(461, 17, 40, 1'b0, 1'b0);
+    rearm_pass(508, 30, 200, 1'b1, 1'b0);
+    check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd5, "rearm_underrun: BAND_COUNT");
+  endtask
+
+  // CTRL.enable written 0 from stream time write_at while the band's trailing references arrive.
+  // landed tells where the band's last reference beat met the edge E that performed the write: 0 at E,
+  // 1 at E + 1, negative before E, and over 1 where ref_tready had fallen first
+  localparam int DISABLE_TRAIL = 40;
+
+  task automatic disable_pass(input int write_at, input int phase, output int landed);
+    logic [31:0] unused;
+    bit done;
+    int taken;
+    int errors_before;
+    string beat;
+    errors_before = errors;
+    expect_nothing();
+    expect_bands(0, 0, 1);
+    expect_underrun(0, TILES_PER_BAND);
+    res_received = 0;
+
+    // the streams start in one seventh of the reg_clk period, which is wider than any gap between the
+    // phases of eight successive clk edges
+    while ($realtime - reg_clk_rise_time < phase * reg_clk_period / 7.0
+           || $realtime - reg_clk_rise_time >= (phase + 1) * reg_clk_period / 7.0)
+      @(negedge clk);
+    start_streams(0, BEATS_PER_BAND, 0, 0, BEATS_PER_BAND, DISABLE_TRAIL);
+    while (stream_time < write_at)
+      @(negedge clk);
+    reg_access(1'b1, REG_CTRL, 32'd0, 1'b1, unused, done);
+    armed = 1'b0;
+    stop_streams();
+
+    // ref_tready is last high at edge E + 1, and the refused beats would have followed from E + 2
+    taken = ref_sent;
+    if (taken == BEATS_PER_BAND)
+      landed = int'(reference_taken_cycle + 1 - reference_ready_cycle);
+    else
+      landed = BEATS_PER_BAND + 1 - taken;
+    expect_underrun(0, first_missing_tile(taken));
+    if (res_received != 0)
+      fail("disable_trail: band 0 left before its underrun marks were known");
+    beat = landed < 0 ? $sformatf("E - %0d", -landed) : $sformatf("E + %0d", landed);
+    $display("disable_trail: write raised at stream cycle %0d, E at cycle %0d, %0d of %0d reference beats taken, the last beat at %s",
+             write_at, reference_ready_cycle, taken, BEATS_PER_BAND, beat);
+    wait_drain();
+    check_underrun_registers("disable_trail");
+    $display("disable_trail: pass with the band's last reference beat at %s, %0d errors", beat, errors - errors_before);
+  endtask
+
+  task automatic test_disable_trail();
+    int landed;
+    int write_at;
+    int target;
+    bit [1:0] met;
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+
+    // a write well after the band's last reference beat
+    arm();
+    write_at = BEATS_PER_BAND + DISABLE_TRAIL + 20;
+    disable_pass(write_at, 0, landed);
+    write_at += landed;
+
+    // then one clk cycle at a time onto the last two edges with ref_tready high. the register port
+    // samples the request on reg_clk, so a step can move E by two or three cycles, and each pass
+    // starts the streams at another phase of reg_clk to fill the gaps
+    met = '0;
+    for (int pass = 0; pass < 16 && met != 2'b11; pass++) begin
+      arm();
+      disable_pass(write_at, pass % 7, landed);
+      if (landed == 0 || landed == 1)
+        met[landed] = 1'b1;
+      target = met[0] ? 1 : 0;
+      if (landed != target)
+        write_at += landed > target ? 1 : -1;
+    end
+    if (!met[0])
+      fail("disable_trail: no write placed the band's last reference beat at E");
+    if (!met[1])
+      fail("disable_trail: no write placed the band's last reference beat at E + 1");
+
+    // one well before it, which refuses the band's last 24 or so beats
+    arm();
+    disable_pass(write_at - 24, 0, landed);
+  endtask
+
   // idle tests
   task automatic test_idle_restart();
     int latency;
@@ -1920,6 +2295,7 @@ module mrm_tb;
     ready_hold = 1'b0;
     allow_bad = 1'b0;
     expect_bad = 1'b0;
+    underrun_band = -1;
     skip_after = MAX_BEATS;
     tlast_flip_a = -1;
     tlast_flip_b = -1;
@@ -1963,6 +2339,9 @@ module mrm_tb;
       "idle_references_ahead": test_idle_references_ahead();
       "idle_reset": test_idle_reset();
       "idle_disable": test_idle_disable();
+      "reset_access": test_reset_access();
+      "rearm_underrun": test_rearm_underrun();
+      "disable_trail": test_disable_trail();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -1993,6 +2372,7 @@ module mrm_tb;
     res_end = 0;
     allow_bad = 1'b0;
     expect_bad = 1'b0;
+    underrun_band = -1;
     band_marked = 1'b0;
     marked_bands = 0;
     res_received = 0;
@@ -2013,6 +2393,12 @@ module mrm_tb;
     cand_stalled = 1'b0;
     cand_stalled_word = '0;
     watch_core_reset = 1'b0;
+    watch_access_reset = 1'b0;
+    reg_ack_seen_time = 0.0;
+    reference_ready_before = 1'b0;
+    reference_ready_cycle = 0;
+    reference_ready_rise_cycle = 0;
+    reference_taken_cycle = 0;
     checking = 1'b0;
     watch_bist_ready = 1'b0;
     armed = 1'b0;
