@@ -44,16 +44,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lead,idle_references",
-      "+test=trail,idle_pause_band +trail=144",
-      "+test=trail_past +trail=144",
+      "+test=trail,idle_pause_band,trail_past +trail=144",
       "+test=cand,idle_stall +seed=7",
-      "+test=tiles,idle_restart",
-      "+test=tiles_dzero,idle_references_ahead",
+      "+test=tiles,idle_restart,tiles_dzero,idle_references_ahead",
       "+test=reset_core,idle_reset",
-      "+test=reset_reg,idle_register",
-      "+test=reset_tap",
+      "+test=reset_reg,idle_register,reset_tap",
       "+test=bist,idle_bist",
-      "+test=bist_rules,idle_disable"
+      "+test=bist_rules,idle_disable",
+      "+test=reset_access",
+      "+test=rearm_underrun",
+      "+test=disable_trail"
     ]
   },
   "spec": "doc/spec.rst",
