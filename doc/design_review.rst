@@ -173,9 +173,14 @@ interface, and no requirement was eased. A cover is a run of the testbench
      - serious
      - The request payload is held in registers that no reset clears,
        reloaded only when the handshake is idle, and the core's read data
-       register is not cleared by the core reset. An acknowledge that arrives
-       while the core is in reset is discarded.
-     - reset_reg, reset_core
+       register is not cleared by the core reset. The core reset also clears
+       the register port's handshake and its acknowledge and alive
+       synchronisers, asserted at once and released on ``reg_clk`` by a reset
+       synchroniser of its own. ``reg_ack`` is therefore low while ``rst_n`` is
+       asserted, an acknowledge from before the reset never reaches the host,
+       and a request still held is performed once after the reset.
+     - reset_reg, reset_core, reset_access (the core reset swept across reads
+       and writes one ``clk`` cycle at a time)
    * - S5
      - A BIST start could destroy reference data already accepted, because
        beats in flight reach the lanes after the idle check.

@@ -9,10 +9,9 @@ five supply taps for each rail. It has one supply domain (VDD, 1.2 V nominal),
 three asynchronous clocks and one reset for each clock. The SRAMs' array supply
 is joined to VDD inside the block.
 
-Layout figures below are read from the final database of run signoff-8 (commit
-464ce3d); run signoff-9 (commit 9f1ebf2) ran the floorplan and power grid
-stages again from the same scripts, and its pins, ring and taps were not read
-again. The clocks' insertion delays come from the hand-off of the release run
+The outline, signal pins, supply ring and taps below are read from the power
+grid database of run signoff-14, whose later stages do not move them. The
+clocks' insertion delays come from the hand-off of the release run
 signoff-13. Other figures name the run they come from. Port names, modes and
 register contents are defined in the interface document, and the design in the
 specification.
@@ -21,24 +20,24 @@ specification.
 Outline and pins
 ================
 
-The die of ``mrm_top`` is 3,357.60 x 2,396.52 um with its origin at the lower
-left corner, and its core runs from (20.16, 22.68) to (3,337.44, 2,373.84) um.
+The die of ``mrm_top`` is 3,366.24 x 2,404.08 um with its origin at the lower
+left corner, and its core runs from (20.16, 22.68) to (3,346.08, 2,381.40) um.
 The margin between die and core holds the supply ring. The north edge has no
 signal pin.
 
-.. list-table:: Signal pins (run signoff-8)
+.. list-table:: Signal pins (run signoff-14)
    :header-rows: 1
    :widths: 10 10 8 26 46
 
    * - Edge
      - Layer
      - Pins
-     - Span along the edge (um)
+     - Pin centers along the edge (um)
      - Ports
    * - west
      - Metal3
      - 328
-     - y 952.98 to 1,365.00
+     - y 960.54 to 1,372.56
      - ``clk``, ``rst_n``, ``test_valid``, ``test_sof``, ``test_data``,
        ``ref_tvalid``, ``ref_tready``, ``ref_tdata``, ``ref_tlast``,
        ``ref_tuser``
@@ -50,7 +49,7 @@ signal pin.
    * - south
      - Metal4
      - 134
-     - x 20.64 to 2,595.36
+     - x 20.64 to 2,599.68
      - ``reg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -60,7 +59,7 @@ by the abstract.
 
 The block routes its signals on Metal1 to TopMetal2, the kit's highest layer,
 and its abstract blocks every routing layer from Metal1 to TopMetal2 over the
-rectangle (0, 0) to (3,357.60, 2,396.52) um. No chip net may therefore cross
+rectangle (0, 0) to (3,366.24, 2,404.08) um. No chip net may therefore cross
 the block on any layer, and chip nets reach it only at its pins and supply
 taps.
 
@@ -74,9 +73,23 @@ TopMetal1. Inside the ring, TopMetal2 straps of 4.0 um at a pitch of 75.6 um
 cross the core, TopMetal1 straps run in the strips and channels, and each
 lane's TopMetal1 supply straps are carried on into the north and south rings.
 
-.. list-table:: Core ring (run signoff-8)
+The block's only supply pins are its taps, three on the north side and two on
+the south side for each rail. They stand in pairs of a VDD and a VSS tap with
+their centers 60 um apart. The pairs are placed at quarters (north) or thirds
+(south) of the length of the VDD ring's side, on the 5 nm grid, each with its
+VDD tap 30 um west and its VSS tap 30 um east of that position. Each tap is a
+TopMetal2 pin 20 um wide, drawn from its rail's ring out to the die edge.
+
+A VSS tap passes the VDD ring through a gap of 26 um cut in the ring's side,
+which leaves 3 um to the VDD ring on each side of the tap. A chip strap on
+TopMetal2 can therefore reach every tap without crossing the other rail. The
+gaps divide the VDD ring's north side into four pieces and its south side into
+three, which are joined through the TopMetal1 straps and the ring's TopMetal1
+sides. The VDD ring has no vias to TopMetal1 under a gap.
+
+.. list-table:: Core ring (run signoff-14)
    :header-rows: 1
-   :widths: 10 12 18 30 30
+   :widths: 10 10 14 42 24
 
    * - Rail
      - Side
@@ -86,50 +99,46 @@ lane's TopMetal1 supply straps are carried on into the north and south rings.
    * - VDD
      - south
      - TopMetal2
-     - 0.16 to 3,357.44
+     - 0.16 to 1,139.13, 1,165.13 to 2,261.11, 2,287.11 to 3,366.08
      - 1.18 to 9.68
    * - VDD
      - north
      - TopMetal2
-     - 0.16 to 3,357.44
-     - 2,386.84 to 2,395.34
+     - 0.16 to 858.64, 884.64 to 1,700.12, 1,726.12 to 2,541.60,
+       2,567.60 to 3,366.08
+     - 2,394.40 to 2,402.90
    * - VDD
      - west
      - TopMetal1
      - 0.16 to 8.66
-     - 1.18 to 2,395.34
+     - 1.18 to 2,402.90
    * - VDD
      - east
      - TopMetal1
-     - 3,348.94 to 3,357.44
-     - 1.18 to 2,395.34
+     - 3,357.58 to 3,366.08
+     - 1.18 to 2,402.90
    * - VSS
      - south
      - TopMetal2
-     - 10.66 to 3,346.94
+     - 10.66 to 3,355.58
      - 11.68 to 20.18
    * - VSS
      - north
      - TopMetal2
-     - 10.66 to 3,346.94
-     - 2,376.34 to 2,384.84
+     - 10.66 to 3,355.58
+     - 2,383.90 to 2,392.40
    * - VSS
      - west
      - TopMetal1
      - 10.66 to 19.16
-     - 11.68 to 2,384.84
+     - 11.68 to 2,392.40
    * - VSS
      - east
      - TopMetal1
-     - 3,338.44 to 3,346.94
-     - 11.68 to 2,384.84
+     - 3,347.08 to 3,355.58
+     - 11.68 to 2,392.40
 
-The block's only supply pins are its taps, three on the north side and two on
-the south side of each rail's ring. A tap is a TopMetal2 pin of 20 um along the
-ring and the ring's full width, placed at quarters (north) or thirds (south)
-of the ring side's length and on the 5 nm grid.
-
-.. list-table:: Supply taps on TopMetal2 (run signoff-8)
+.. list-table:: Supply taps on TopMetal2 (run signoff-14)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -139,20 +148,20 @@ of the ring side's length and on the 5 nm grid.
      - y (um)
    * - VDD
      - north
-     - 829.48 to 849.48, 1,668.80 to 1,688.80, 2,508.12 to 2,528.12
-     - 2,386.84 to 2,395.34
+     - 801.64 to 821.64, 1,643.12 to 1,663.12, 2,484.60 to 2,504.60
+     - 2,394.40 to 2,404.08
    * - VDD
      - south
-     - 1,109.25 to 1,129.25, 2,228.35 to 2,248.35
-     - 1.18 to 9.68
+     - 1,082.13 to 1,102.13, 2,204.11 to 2,224.11
+     - 0.00 to 9.68
    * - VSS
      - north
-     - 834.73 to 854.73, 1,668.80 to 1,688.80, 2,502.87 to 2,522.87
-     - 2,376.34 to 2,384.84
+     - 861.64 to 881.64, 1,703.12 to 1,723.12, 2,544.60 to 2,564.60
+     - 2,383.90 to 2,404.08
    * - VSS
      - south
-     - 1,112.75 to 1,132.75, 2,224.85 to 2,244.85
-     - 11.68 to 20.18
+     - 1,142.13 to 1,162.13, 2,264.11 to 2,284.11
+     - 0.00 to 20.18
 
 The grid's static drop was analysed with current entering at all five taps of
 each rail (specification, section Power grid), so every tap must be connected.
@@ -502,12 +511,6 @@ The clock trunk to the lanes' clock pins is meant to be twice the default
 width throughout, but 13 of its 28 nets keep a default-width segment next to a
 pin in the release run signoff-13 (specification, "Clock trees"). The trunk's
 electromigration and derating figures are those of the layout as routed.
-
-The VSS taps lie on the inner ring, behind the VDD ring on the same layer, and
-the abstract blocks TopMetal1 and TopMetal2 over the whole outline. A chip
-supply strap on TopMetal2 can therefore reach the VDD taps from outside the
-die, but not the VSS taps, and the way the chip connects them is still to be
-agreed.
 
 The top's timing models do not give the top's own registers in the clock
 tree paths of ``clk``. Those of signoff-12 give a maximum of 1.437 ns at

@@ -1707,6 +1707,29 @@ with it in the run records.
        wrong. Inside the index the subtraction is 32 bits wide, so slot 0
        gave an index below the word, which Verilator folds back into the
        word (the RTL bench passed) and synthesis does not
+   * - 11e16af
+     - ``mrm_top`` gains the lanes' idle gate, one clock gate at the head of
+       the trunk that stops the four lanes while no beat, restart or memory
+       test is on its way and no pass can be running
+     - run record signoff-11: idle power read 38.2% of full load, against
+       15%, because the lanes were clocked while the camera was stopped
+   * - d4fbc17
+     - ``lane_sched`` keeps the reference words that a restart skips as a gap,
+       which counts as unwritten until the statistics pass has read past it
+     - bench test rearm_underrun: a re-arm during a complete band's
+       statistics pass hid that band's underruns, because the moved reference
+       position made every word behind it count as written
+   * - 195fc29
+     - ``reg_port``'s handshake and its acknowledge and alive synchronisers
+       are also cleared by the core reset, through a reset synchroniser of its
+       own on ``reg_clk`` in ``mrm_top``; ``top_input`` passes every reference
+       beat taken by the handshake under the frame lock, which is dropped only
+       once no taken beat is left
+     - bench tests reset_access and disable_trail: a core reset met during a
+       register access let an acknowledge from before the reset through, so a
+       read returned the old value and a write was lost, and the reference
+       beats taken at the two edges after CTRL.enable fell were dropped and
+       their band marked as an underrun
 
 The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to
