@@ -480,6 +480,15 @@ Inputs are sampled at the rising edge.
 3. The host drops ``reg_req``, and the block then drops ``reg_ack``.
 4. The host raises the next request only after ``reg_ack`` is low.
 
+A request raised at least 20 ``reg_clk`` cycles after both resets were last
+asserted, and at least 10 cycles after ``reg_ack`` was last high, is
+acknowledged within 7 + ceil(5 T\ :sub:`clk` / T\ :sub:`reg_clk`) ``reg_clk``
+cycles, counted from the falling edge at which ``reg_req`` rises to the falling
+edge at which ``reg_ack`` is first seen high (9 cycles at the signed-off periods
+of 7.518 and 20 ns). The bound covers two ``reg_clk`` cycles to take the
+request, the request's two-stage synchroniser and the access in ``clk``, and the
+acknowledge's synchroniser back into ``reg_clk``.
+
 ``reg_addr`` is a word address. Reads of unmapped addresses return 0, and writes
 to them or to read-only registers are ignored. Bits above a register's fields
 read 0 and are ignored on a write. A read returns the register as it stood at

@@ -746,9 +746,23 @@ module mrm_tb;
   always @(posedge reg_clk)
     reg_clk_rise_time = $realtime;
 
+  // last reg_clk edge with either reset asserted or reg_ack high. only a request from an idle port, well clear
+  // of a reset, is held to the latency bound
+  realtime reset_seen_time;
+  realtime ack_seen_time;
+  always @(negedge reg_clk) begin
+    if (!rst_n || !reg_rst_n)
+      reset_seen_time = $realtime;
+    if (reg_ack)
+      ack_seen_time = $realtime;
+  end
+
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             input bit at_once, output logic [31:0] read_data, output bit done);
     int waited;
+    int latency_limit;
+    realtime request_time;
+    real request_period;
     done = 1'b0;
     read_data = '0;
     if (!at_once)
@@ -757,6 +771,8 @@ module mrm_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    request_time = $realtime;
+    request_period = reg_clk_period;
     waited = 0;
     forever begin
       @(negedge reg_clk);
@@ -766,6 +782,11 @@ module mrm_tb;
       end
       if (reg_ack) begin
         reg_ack_seen_time = $realtime;
+        latency_limit = 7 + $rtoi($ceil(5.0 * clk_period / reg_clk_period));
+        if (reset_seen_time < request_time - 20.0 * reg_clk_period && ack_seen_time < request_time - 10.0 * reg_clk_period
+            && reg_clk_period == request_period && waited + 1 > latency_limit)
+          fail($sformatf("reg_ack for register %h after %0d reg_clk cycles, at most %0d", address, waited + 1,
+                         latency_limit));
         break;
       end
       waited++;
