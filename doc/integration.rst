@@ -507,9 +507,15 @@ The release figures of the block are those of the run record of the release
 run. The figures in this document come from the run that each names, and are
 replaced by those of the release run when its views are handed off.
 
+The current RTL has not been signed off at the top. Its layout in run
+signoff-14 misses hold by 0.408 ns at slow on the input stage's scan inputs,
+and the port registers of ``clk`` lie 0.993 ns from their mean, because the
+input stage's clock region arrives about 1 ns after the others once routed.
+Views handed off from that run must not be used for the chip's timing.
+
 The clock trunk to the lanes' clock pins is meant to be twice the default
 width throughout, but 13 of its 28 nets keep a default-width segment next to a
-pin in the release run signoff-13 (specification, "Clock trees"). The trunk's
+pin in runs signoff-13 and signoff-14 (specification, "Clock trees"). The trunk's
 electromigration and derating figures are those of the layout as routed.
 
 The top's timing models do not give the top's own registers in the clock

@@ -925,6 +925,28 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF PASS with the release bars; 13 of 28 trunk nets narrow at pins
      - 505,387
      - signoff-13
+   * - signoff-14a
+     - mrm_lane
+     - d4fbc17 from an empty build
+     - the mended RTL, 8 threads
+     - +0.260
+     - 0
+     - +0.048
+     - -
+     - none; all items pass but record, which a run with --record then wrote
+     - 337,021
+     - signoff-14
+   * - signoff-14b
+     - mrm_top
+     - 195fc29 and b79905b from an empty build
+     - the mended RTL and reachable taps, 8 threads
+     - +0.203
+     - 0
+     - -0.139
+     - 662
+     - none; SIGNOFF FAIL on hold (-0.408 ns at slow), port skew 0.993 ns, one load of 304.3 fF and mutants
+     - 506,717
+     - signoff-14
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -948,4 +970,5 @@ sign-off on signoff-7's route, the top's ECO and why it is skipped), and
 routes, and the router's markers beside a trunk), and
 `signoff-11 <signoff-11.rst>`_ (both levels from an empty build to sign-off), and
 `signoff-12 <signoff-12.rst>`_ (the lanes' idle gate and the top's ECO), and
-`signoff-13 <signoff-13.rst>`_ (the release run from an empty build, trunk-1 and the trunk's widening).
+`signoff-13 <signoff-13.rst>`_ (the release run from an empty build, trunk-1 and the trunk's widening), and
+`signoff-14 <signoff-14.rst>`_ (the mended RTL and reachable taps, with the top's clock regions out of balance after routing).
