@@ -115,7 +115,7 @@ module lane_apply (
   assign tile_start = pair_index[4:0] == 5'd0;
   assign queue_pop = valid && pair_index[4:0] == 5'd31;
   assign marker_half = band_start ? apply_half : marker_half_held;
-  assign marker_bad = underrun_found[marker_half] && pair_index[8:5] >= underrun_tile[4*marker_half +: 4];
+  assign marker_bad = underrun_found[marker_half] && pair_index[8:5] >= (marker_half ? underrun_tile[7:4] : underrun_tile[3:0]);
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin

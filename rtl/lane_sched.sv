@@ -164,8 +164,11 @@ module lane_sched (
       end else if (underrun) begin
         underrun_found[stats_half] <= 1'b1;
       end
-      if (first_underrun) begin
-        underrun_tile[4*stats_half +: 4] <= stats_position[6:3];
+      if (first_underrun && stats_half) begin
+        underrun_tile[7:4] <= stats_position[6:3];
+      end
+      if (first_underrun && !stats_half) begin
+        underrun_tile[3:0] <= stats_position[6:3];
       end
     end
   end

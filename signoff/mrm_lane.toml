@@ -62,11 +62,6 @@ scheme = "static"
 from = ["lane_id"]
 reason = "a strap that the top ties to the lane's index"
 
-# mutation
-[[mutants.keep]]
-module = "lane_sched"
-reason = "Yosys turns the indexed write into underrun_tile (a 4-bit field picked by the band's half) into a select that starts below bit 0, which Verilator reads as wholly out of range, so the Yosys-read scheduler stores tile 0 for an underrun of an odd band and fails rearm_underrun with no mutant on, while the RTL bench and the gate-level runs of the synthesized netlist pass. The scheduler is therefore simulated as written and none of its mutants are drawn"
-
 # the sustained run, without its idle tail
 [power]
 mode = "func"

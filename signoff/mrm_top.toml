@@ -92,11 +92,6 @@ from = ["rst_n", "reg_rst_n", "trst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronisers pass the reset pins straight to the registers, and the tester holds them inactive while shifting"
 
-# mutation
-[[mutants.keep]]
-module = "lane_sched"
-reason = "Yosys turns the indexed write into underrun_tile (a 4-bit field picked by the band's half) into a select that starts below bit 0, which Verilator reads as wholly out of range, so the Yosys-read scheduler stores tile 0 for an underrun of an odd band and fails rearm_underrun with no mutant on, while the RTL bench and the gate-level runs of the synthesized netlist pass. The scheduler is therefore simulated as written and none of its mutants are drawn"
-
 # the sustained run, without its idle tail
 [power]
 mode = "func"
