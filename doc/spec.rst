@@ -1730,6 +1730,14 @@ with it in the run records.
        read returned the old value and a write was lost, and the reference
        beats taken at the two edges after CTRL.enable fell were dropped and
        their band marked as an underrun
+   * - 3251cfa
+     - ``lane_sched`` writes and ``lane_apply`` reads the half of
+       ``underrun_tile`` that belongs to a band by constant part-selects
+       instead of an indexed select, with the same logic
+     - sign-off's mutant runs of signoff-14: Yosys writes the indexed write as a
+       select that begins below bit 0, which Verilator reads as wholly out of
+       range, so the Yosys-read scheduler failed rearm_underrun with no mutant
+       on
 
 The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to
