@@ -50,13 +50,15 @@ slows the handshake, which the bench did not time. The bench now holds a
 request from an idle port to the acknowledge bound of the interface
 (Register port). In a run of the bench on Yosys's netlist of the RTL outside
 sign-off, that mutant then failed 11 of the 12 runs and the unmutated netlist
-passed all 12 at three seeds. The scheduler ``lane_sched`` is simulated as
-written in the mutant runs ([[mutants.keep]] in both configurations), because
-Yosys writes its indexed write into ``underrun_tile`` as a select that begins
-below bit 0, which Verilator reads as wholly out of range. With no mutant on,
-the Yosys-read scheduler stored tile 0 for an underrun in an odd band and
-``rearm_underrun`` failed, while the RTL bench and the gate-level runs of the
-synthesized netlist pass it.
+passed all 12 at three seeds. With the new bench the mutant runs met a second
+problem. Yosys writes the scheduler's indexed write into ``underrun_tile`` as a
+select that begins below bit 0, which Verilator reads as wholly out of range.
+With no mutant on, the Yosys-read scheduler stored tile 0 for an underrun in an
+odd band and ``rearm_underrun`` failed, while the RTL bench and the gate-level
+runs of the synthesized netlist pass it. Simulating the scheduler as written
+instead ([[mutants.keep]]) left the lane at 80% of its draw, so the write and
+its read in ``lane_apply`` now pick the field by constant part-selects, which
+gives the same logic, and the lane was laid out again (below).
 
 Results
 =======

@@ -10,65 +10,72 @@ cycle, with a packed stream of candidate events. It is built in IHP SG13G2 at
 lanes, the shared fit solver, the event packer, the register port and the
 JTAG-controlled memory BIST.
 
-![Top after routing (run signoff-13): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-13_top.png)
+![Top after routing (run signoff-14): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-14_top.png)
 
-Release 1.0 is the release run signoff-13 (run record signoff-13), one `make
-signoff` from an empty build, begun at commit 23839b7 and finished at commit
-b4cf234. The commits between them change only the top's final stage, the way
-the project checks are run, the hand-off and the documents, so every earlier
-stage ran on the same files. Both levels give **SIGNOFF PASS** with the release
-bars. The lane passes with setup +0.0755 ns, hold +0.0494 ns and 45.4 mW. The
-top passes every item of its sign-off: setup +0.398 ns, hold +0.064 ns at fast,
-port skew 0.346 ns, no load over 300 fF (worst 266.4 fF), 213.8 mW, no router
-marker, no antenna net, DRC and LVS clean with the lanes as black boxes.
-runs/signoff.csv holds both levels' figures. The hand-off views, IR and EM
-reports and the netlist BIST and scan runs come from the same run.
+The design is **not signed off**. Its RTL holds three mends made after release
+1.0 (tag v1.0, run signoff-13). A core reset now clears the register port's
+handshake, so no acknowledge from before the reset reaches the host and a held
+request is performed after it. A re-arm during a complete band's statistics
+pass no longer hides that band's underruns. Reference beats taken as
+CTRL.enable falls are now processed. Each mend has a directed test in the bench
+(`reset_access`, `rearm_underrun`, `disable_trail`) that fails on release 1.0.
+Every supply tap now runs to the die edge, and each VSS tap passes the VDD ring
+through a gap, so a chip strap reaches every tap without crossing the other
+rail.
 
-The design is **not signed off** as a whole, because one of the project's own
-checks misses after three different attempts and stays in `signoff/pending`
-with its figure and cause. The clock trunks should be twice the default width
-up to each lane clock pin, but 13 of 28 trunk nets keep a segment at the
-default width next to a pin. The installed router narrows every wire of a non-
-default rule at pins. The trunk's rule was first given back to the detailed
-router where the global router drops it (run route-1), then held while the ECO
-routes (run signoff-12), and the final stage now widens each narrowed path
-where the wide shape keeps its spacing (run signoff-13). The paths that remain
-run into the lanes' 0.2 um clock pins, beside supply vias or close to other
-wires. Every other project check passes.
+This RTL was laid out from an empty build in run signoff-14 (run record
+signoff-14). The lane gives SIGNOFF PASS on every item with setup +0.260 ns,
+hold +0.048 ns and 45.2 mW. The top fails. Its clock regions, balanced at
+global route on estimated parasitics, are about 1 ns apart after routing, with
+the input stage's registers late, so hold misses by 0.408 ns at slow on the
+input stage's scan inputs, the port skew of `clk` is 0.993 ns and one net
+carries 304.3 fF. The top's mutant score (83.3% against 85%) missed on a
+survivor that only slows the register handshake, which the bench now times.
+Release 1.0's layout remains the last one signed off at both levels, and it
+holds the three defects.
+
+The project's clock-trunk check also misses, as in release 1.0, and stays in
+`signoff/pending` with its figure and cause. The clock trunks should be twice
+the default width up to each lane clock pin, but 13 of 28 trunk nets keep a
+segment at the default width next to a pin. The installed router narrows every
+wire of a non-default rule at pins, and the final stage widens each narrowed
+path where the wide shape keeps its spacing. The paths that remain run into the
+lanes' 0.2 um clock pins, beside supply vias or close to other wires.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
-the specification. The lane's die is 1,488.48 x 990.36 um (1.474 mm2, 1.50:1)
-and the top's 3,357.60 x 2,396.52 um (8.047 mm2, 1.40:1). Later RTL changes
-need a reason from a report, a review finding or a failing test.
+the specification. The lane's die is 1,492.80 x 994.14 um (1.484 mm2, 1.50:1)
+and the top's 3,366.24 x 2,404.08 um (8.093 mm2, 1.40:1), both from run
+signoff-14. Later RTL changes need a reason from a report, a review finding or
+a failing test.
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (the run named in each row). The
-release run is signoff-13, from an empty build. Every timing figure rests on the
+latest run is signoff-14, from an empty build. Every timing figure rests on the
 SRAM's Liberty model, and the top is timed with the lane's own Liberty views.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-13 | met in RTL and gate-level simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.0755 ns, top +0.398 ns in every mode and corner; flat +0.075 ns | run record signoff-13 | met at both levels and flat |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.0494 ns at fast after the ECO; top +0.064 ns at fast after its ECO; flat +0.057 ns at worst (shift mode, fast) | run record signoff-13 | met at both levels and flat |
-| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers within 0.346 ns of the mean, clock slew 71.6 ps at typical | run record signoff-13 | met |
-| Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top passes, worst load 266.4 fF at `u_fit_solver.offset[1]` | run record signoff-13 | met |
-| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-13, `scripts/fit_round_trip.py` | met in RTL simulation |
-| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,488.48 x 990.36 um (1.474 mm2, 1.503:1) | run signoff-13 | met |
-| Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-13 | Metal5 stays off the cell area, see the specification |
-| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,357.60 x 2,396.52 um (8.047 mm2, 1.401:1) | run signoff-13 | met |
-| Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, on the 5 nm grid | floorplan check, run signoff-3 | met |
-| Static IR | 2% a rail, shared between the levels | VDD 0.588% (lane 0.131% + top 0.457%), 0.734% at 1.25 times power; VSS 0.752% at 1.25 times | `scripts/ir_report.py` on run signoff-13 | met |
-| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 36.2% (Metal1 at a lane cell pin) | `scripts/em_check.py` on run signoff-13 | met; via limits read per cut |
-| Clock trunks | twice the default width to each lane clock pin | 13 of 28 trunk nets keep a default-width segment next to a pin: 4 into the lanes' 0.2 um clock pins, 2 beside supply vias, 7 within 0.24 um of another net's wire or of the net's own shape; the installed router narrows every rule wire at a pin and the final stage widens it where the spacing allows | `scripts/clock_trunk.tcl` on run signoff-13 | missed |
-| Idle power | 15% of full load at most | 8.7% (13.01 of 150.44 mW): the lanes' clock stopped in the idle tail, the top 12.99 mW | `scripts/idle_power.py` on run signoff-13 | met |
-| Placed cells | about 77,000 | 97,917 (4 x 17,921 + 26,233, without fill) | run signoff-13 | above the estimate, scan, repair and diodes included |
+| Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-14 | met in RTL and gate-level simulation |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.260 ns, top +0.203 ns in every mode and corner | run record signoff-14 | met at both levels; flat timing fails on hold |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.048 ns; top -0.408 ns at slow and -0.139 ns at fast, 32 endpoints at the input stage's scan inputs | run record signoff-14 | missed at the top |
+| Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers 0.993 ns from the mean at slow (the input stage late) | run record signoff-14 | missed at the top |
+| Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top has one load of 304.3 fF at `place6579` | run record signoff-14 | missed at the top by one net |
+| Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-14, `scripts/fit_round_trip.py` | met in RTL simulation |
+| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,492.80 x 994.14 um (1.484 mm2, 1.502:1) | run signoff-14 | met |
+| Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-14 | Metal5 stays off the cell area, see the specification |
+| Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,366.24 x 2,404.08 um (8.093 mm2, 1.400:1) | run signoff-14 | met |
+| Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, each reaching the die edge clear of the other rail | floorplan check, run signoff-14 | met |
+| Static IR | 2% a rail, shared between the levels | at 1.25 times power VDD 0.924% (lane 0.172% + top 0.752%), VSS 0.683%, with the current entering at the taps as built | `scripts/ir_report.py` on run signoff-14 | met |
+| Electromigration | 60% of the LEF DC limit at 1.25x power | worst 38.5% (Metal1 at a lane cell pin); top worst TopVia2 22.6% beside a north tap | `scripts/em_check.py` on run signoff-14 | met; via limits read per cut |
+| Clock trunks | twice the default width to each lane clock pin | 13 of 28 trunk nets keep a default-width segment next to a pin; the installed router narrows every rule wire at a pin and the final stage widens it where the spacing allows | `scripts/clock_trunk.tcl` on run signoff-14 | missed |
+| Idle power | 15% of full load at most | 8.5% (12.69 of 149.82 mW) with the lanes' clock stopped in the idle tail | `scripts/idle_power.py` on run signoff-14 | met |
+| Placed cells | about 77,000 | 99,064 (4 x 18,154 + 26,448, without fill) | run signoff-14 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
-| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (19 of 20); top 86.7% and 85% | run signoff-13 | met; two surviving top mutants change only when the lanes' idle gate closes, which the ports do not show |
+| Mutants | 85% of all and 70% of control mutants caught | lane passes; top 83.3% (25 of 30) in signoff-14, its new survivor (the register port's state bit 0 inverted) killed since by the bench's acknowledge bound outside sign-off | run signoff-14 | missed at the top in signoff-14 |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 99.696% and 96.567% | run signoff-13 | met |
-| DRC, LVS, antennas | none | lane: no router marker, antenna net or LVS short; top: no router marker or antenna net after its ECO, DRC and LVS pass with the lanes as black boxes | run record signoff-13 | met |
-| Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-13 | met |
+| DRC, LVS, antennas | none | no router marker or antenna net at either level, DRC and LVS pass with the lanes as black boxes at the top | run record signoff-14 | met |
+| Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-14 | met |
 
 ## Documents
 
@@ -92,7 +99,10 @@ command's RTL simulator, Verilator, folds an out-of-range part-select index
 back into the word (`tests/cases/checks/index_sign.sv`), so an index that
 leaves the word shows only in the gate-level runs;
 `scripts/pixel_select_mutant.sh` shows that the bench reads the ports' pixel
-selects. The flow
+selects. In the mutant runs the command simulates Yosys's reading of the RTL,
+and Verilator reads an indexed write that Yosys turns into a select beginning
+below bit 0 as wholly out of range, so the RTL selects a register's fields by
+constant part-selects (`underrun_tile` in `lane_sched` and `lane_apply`). The flow
 uses Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout and Python 3 with numpy and pytest, and the IHP SG13G2 kit with the
 OpenROAD-flow-scripts platform files where they are installed
