@@ -947,6 +947,17 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF FAIL on hold (-0.408 ns at slow), port skew 0.993 ns, one load of 304.3 fF and mutants
      - 506,717
      - signoff-14
+   * - lane-45
+     - mrm_lane
+     - 3251cfa, from its synthesis
+     - the lane after the constant part-selects, 8 threads
+     - +0.244
+     - 0
+     - +0.028
+     - -
+     - none; SIGNOFF PASS, figures recorded
+     - 333,951
+     - signoff-14
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),

@@ -113,9 +113,49 @@ Idle power read 8.5% of full load (12.69 of 149.82 mW). The floorplan check
 found all ten taps reaching the die edge clear of the other rail. The hand-off
 and its read-back passed, with the top's views carrying the failing hold.
 
+The lane again (run lane-45)
+============================
+
+After the constant part-selects (commit 3251cfa) the lane was built again from
+its synthesis, 15 minutes at eight threads, and signed off twice: once with
+``--record``, which wrote its figures to runs/signoff.csv, and once with the
+release bars. The top was not built again on it.
+
+.. list-table:: The lane, signoff-14 against lane-45
+   :header-rows: 1
+
+   * - Figure
+     - signoff-14
+     - lane-45
+   * - Die (um)
+     - 1,492.80 x 994.14
+     - 1,490.40 x 994.14
+   * - Setup at slow (ns)
+     - +0.260
+     - +0.244
+   * - Hold (ns)
+     - +0.048
+     - +0.028
+   * - Power (mW)
+     - 45.23
+     - 45.10
+   * - Placed cells
+     - 18,154
+     - 17,986
+   * - Mutants, all and control
+     - passed (old bench)
+     - 86.7% and 95%
+   * - Lines and branches covered
+     - 99.044% and 98.225% (old bench)
+     - 100% and 99.415%
+
+The one branch left is a second restart while a gap is still held, which no
+test makes.
+
 Not checked
 ===========
 
 The top's timing models were written from a database that fails hold, and
-were read back only against the final report. The lane's ``record`` run and
-the bench's latency bound ran after the main run, on the same RTL and layout.
+were read back only against the final report. The bench's acknowledge bound
+and the top's mutant score of 86.7% come from function checks after the run,
+with no layout. The top was not laid out on lane-45.

@@ -24,8 +24,10 @@ through a gap, so a chip strap reaches every tap without crossing the other
 rail.
 
 This RTL was laid out from an empty build in run signoff-14 (run record
-signoff-14). The lane gives SIGNOFF PASS on every item with setup +0.260 ns,
-hold +0.048 ns and 45.2 mW. The top fails. Its clock regions, balanced at
+signoff-14), and the lane once more in run lane-45 after its last change. The
+lane gives SIGNOFF PASS with the release bars, with setup +0.244 ns, hold
++0.028 ns and 45.1 mW. The top of signoff-14, built on the lane before that
+change, fails. Its clock regions, balanced at
 global route on estimated parasitics, are about 1 ns apart after routing, with
 the input stage's registers late, so hold misses by 0.408 ns at slow on the
 input stage's scan inputs, the port skew of `clk` is 0.993 ns and one net
@@ -43,9 +45,9 @@ path where the wide shape keeps its spacing. The paths that remain run into the
 lanes' 0.2 um clock pins, beside supply vias or close to other wires.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
-the specification. The lane's die is 1,492.80 x 994.14 um (1.484 mm2, 1.50:1)
-and the top's 3,366.24 x 2,404.08 um (8.093 mm2, 1.40:1), both from run
-signoff-14. Later RTL changes need a reason from a report, a review finding or
+the specification. The lane's die is 1,490.40 x 994.14 um (1.482 mm2, 1.50:1,
+run lane-45) and the top's 3,366.24 x 2,404.08 um (8.093 mm2, 1.40:1, run
+signoff-14). Later RTL changes need a reason from a report, a review finding or
 a failing test.
 
 ## Targets and results
@@ -57,12 +59,12 @@ SRAM's Liberty model, and the top is timed with the lane's own Liberty views.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 8 test pixels a cycle, sustained | 8.0 pixels a cycle | bench `workload`, sign-off of run signoff-14 | met in RTL and gate-level simulation |
-| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.260 ns, top +0.203 ns in every mode and corner | run record signoff-14 | met at both levels; flat timing fails on hold |
-| Hold | 50 ps uncertainty, fast corner too | lane +0.048 ns; top -0.408 ns at slow and -0.139 ns at fast, 32 endpoints at the input stage's scan inputs | run record signoff-14 | missed at the top |
+| Core clock | 7.518 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | lane setup +0.244 ns (run lane-45), top +0.203 ns in every mode and corner (signoff-14) | run record signoff-14 | met at both levels; flat timing fails on hold |
+| Hold | 50 ps uncertainty, fast corner too | lane +0.028 ns (lane-45); top -0.408 ns at slow and -0.139 ns at fast, 32 endpoints at the input stage's scan inputs (signoff-14) | run record signoff-14 | missed at the top |
 | Port budgets and skew | test 3.0, references 4.1, residual 3.4, candidates 3.0, register port and JTAG 10 ns; port registers within 500 ps of their mean | lane passes; top port registers 0.993 ns from the mean at slow (the input stage late) | run record signoff-14 | missed at the top |
 | Slew, load, fanout | the libraries' slew and fanout of 8, 300 fF a driver | lane passes; top has one load of 304.3 fF at `place6579` | run record signoff-14 | missed at the top by one net |
 | Fit round trip | 24 cycles at most | 22 cycles | bench `workload`, run signoff-14, `scripts/fit_round_trip.py` | met in RTL simulation |
-| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,492.80 x 994.14 um (1.484 mm2, 1.502:1) | run signoff-14 | met |
+| Lane outline | 1.5:1 at 53% utilization, 1,437,000 to 1,512,000 um2 | 1,490.40 x 994.14 um (1.482 mm2, 1.499:1) | run lane-45 | met |
 | Lane layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, grid TopMetal1 with Metal5 over the SRAMs only | run signoff-14 | Metal5 stays off the cell area, see the specification |
 | Top outline | 1.4:1, through TopMetal2, channels 40 um at most, at most 8,240,000 um2 | 3,366.24 x 2,404.08 um (8.093 mm2, 1.400:1) | run signoff-14 | met |
 | Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, each reaching the die edge clear of the other rail | floorplan check, run signoff-14 | met |
@@ -72,8 +74,8 @@ SRAM's Liberty model, and the top is timed with the lane's own Liberty views.
 | Idle power | 15% of full load at most | 8.5% (12.69 of 149.82 mW) with the lanes' clock stopped in the idle tail | `scripts/idle_power.py` on run signoff-14 | met |
 | Placed cells | about 77,000 | 99,064 (4 x 18,154 + 26,448, without fill) | run signoff-14 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
-| Mutants | 85% of all and 70% of control mutants caught | lane passes; top 83.3% (25 of 30) in signoff-14, its new survivor (the register port's state bit 0 inverted) killed since by the bench's acknowledge bound outside sign-off | run signoff-14 | missed at the top in signoff-14 |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.696% and 96.567% | run signoff-13 | met |
+| Mutants | 85% of all and 70% of control mutants caught | lane 86.7% (26 of 30) and 95% (lane-45); top 83.3% in signoff-14, then 86.7% and 85% with the bench's acknowledge bound and the constant part-selects (function check of commit 3251cfa, no layout) | run record signoff-14 | met at the lane, at the top in the function check |
+| Coverage | 90% of lines and branches | lane 100% and 99.415% (lane-45, one branch of the scheduler's gap not taken); top 99.699% and 96.414% (signoff-14) | run record signoff-14 | met |
 | DRC, LVS, antennas | none | no router marker or antenna net at either level, DRC and LVS pass with the lanes as black boxes at the top | run record signoff-14 | met |
 | Netlist BIST | all 20 macros pass on the final netlist | passes on the final netlists of both levels | `make project-checks`, run signoff-14 | met |
 
