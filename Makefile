@@ -84,7 +84,7 @@ $(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/route.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl $($*_CLOCK) $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/final: $(BUILD)/%/eco.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/final.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/gds: $(BUILD)/%/final.odb FORCE

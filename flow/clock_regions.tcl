@@ -523,3 +523,102 @@ proc find_clock_regions {} {
     fail "the database has no clock region roots"
   }
 }
+
+# the delay cells in series ahead of a region root's input, nearest the root first: each a delay cell of the
+# regions' lines whose output net reaches the next cell of the line alone
+proc region_root_line {root} {
+  set line {}
+  set load [delay_line_input $root]
+  while {1} {
+    set net [$load getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_region_delay_* [$driver getName]]} break
+    lappend line $driver
+    set load [delay_line_input $driver]
+  }
+  return $line
+}
+
+# the regions set level again on a routed database whose extraction is loaded, by removing delay cells only:
+# each region gives up the cells of its root line, nearest the root first, while the mean of its registers
+# stays at least half a cell's delay above the earliest region's mean. a removed cell's delay is read from
+# the extraction, from its input to the next input of the line. returns the nets that feed a root after the
+# edit, whose wires are destroyed for the router
+proc align_clock_regions_routed {report} {
+  set handle [open $report w]
+  puts $handle "clock regions on the route's extraction: mean clock arrival of each region's registers at slow (ns)"
+  set means {}
+  set registers {}
+  foreach root $::clock_regions {
+    set iterms [region_registers [[$root getFirstOutput] getNet]]
+    dict set registers [$root getName] $iterms
+    dict set means [$root getName] [region_mean $iterms]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set ours {}
+  foreach iterm [concat {*}[dict values $registers]] {
+    dict set ours [$iterm getName] 1
+  }
+  set ports [lmap iterm [port_register_pins] {expr {[dict exists $ours [$iterm getName]] ? $iterm : [continue]}}]
+  set port_before [region_range $ports]
+  set plans {}
+  foreach root $::clock_regions {
+    set name [$root getName]
+    set excess [expr {[dict get $means $name] - $earliest}]
+    set load [delay_line_input $root]
+    set removed {}
+    set saved 0.0
+    foreach cell [region_root_line $root] {
+      set input [delay_line_input $cell]
+      set delay [expr {[get_property [get_pins [$load getName]] arrival_max_rise] \
+                       - [get_property [get_pins [$input getName]] arrival_max_rise]}]
+      if {$saved + $delay / 2 > $excess} break
+      set saved [expr {$saved + $delay}]
+      lappend removed $cell
+      set load $input
+    }
+    dict set plans $name [list $removed $saved [llength [region_root_line $root]]]
+  }
+  puts $handle [format "%-20s %9s %6s %9s %9s %9s %9s" region registers line removed saved mean after]
+  set rerouted {}
+  set total 0
+  foreach root $::clock_regions {
+    set name [$root getName]
+    lassign [dict get $plans $name] removed saved line
+    puts -nonewline $handle [format "%-20s %9d %6d %9d %9.3f %9.3f" $name [llength [dict get $registers $name]] \
+      $line [llength $removed] $saved [dict get $means $name]]
+    if {[llength $removed] > 0} {
+      set source [[delay_line_input [lindex $removed end]] getNet]
+      set input [delay_line_input $root]
+      $input disconnect
+      foreach cell $removed {
+        set output [[$cell getFirstOutput] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+      }
+      $input connect $source
+      if {[$source getWire] ne "NULL"} {
+        odb::dbWire_destroy [$source getWire]
+      }
+      lappend rerouted [$source getName]
+      incr total [llength $removed]
+    }
+    puts $handle [format " %9.3f" [region_mean [dict get $registers $name]]]
+  }
+  set after [lmap root $::clock_regions {region_mean [dict get $registers [$root getName]]}]
+  puts $handle [format "delay cells removed: %d; region means %.3f to %.3f ns before, %.3f to %.3f ns after (the\
+    nets that now feed a root are timed without their wires until routed)" $total $earliest \
+    [tcl::mathfunc::max {*}[dict values $means]] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  puts $handle [format "%d port registers at %.3f to %.3f ns before, %.3f to %.3f ns after" [llength $ports] \
+    {*}$port_before {*}[region_range $ports]]
+  close $handle
+  set ::clock_region_removed $total
+  puts "clock regions on the extraction: $total delay cells removed ahead of [llength $rerouted] roots"
+  return $rerouted
+}

@@ -69,8 +69,25 @@ proc is_block {master} {
   return [expr {[$master isBlock] || [lsearch -exact $::block_masters $master] >= 0}]
 }
 close_macro_interiors
-global_route -congestion_iterations $congestion_iterations -allow_congestion
 read_corner_spefs $out/route.spef
+
+# the top's clock regions are set level at global route on estimated parasitics (flow/clock_regions.tcl),
+# which read the spine from the port slower than the extraction does: in signoff-14 the regions fed through
+# 11 to 17 spine buffers came 0.5 ns earlier once extracted than at the end of global route, the input
+# stage's region, fed from the first spine buffer through its delay line, 0.08 ns earlier, and the route's
+# later global routes had already moved them 0.5 ns apart, so the input stage's registers were clocked about
+# 1 ns after the rest (port skew 0.993 ns, hold -0.408 ns at slow). so the regions are set level again here,
+# on the route's extraction, before the repair: each region whose mean comes later than the earliest
+# region's gives up the delay cells nearest its root, as many as bring its mean nearest the earliest mean.
+# only cells are removed, so the new connections are short: the root's input takes the net that fed the
+# first removed cell, and that net alone is routed again. the global routes are made after the edit, since
+# timing global routes after a net is destroyed crashes this OpenROAD
+if {[info exists clock_region_size]} {
+  source flow/clock_regions.tcl
+  find_clock_regions
+  set clock_region_rerouted [align_clock_regions_routed [report_file eco_clock_regions.txt]]
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion
 
 proc slack_figures {} {
   set slow [sta::find_scene slow]
@@ -287,6 +304,10 @@ set handle [open [report_file eco.rpt] w]
 puts $handle [slack_line "routed, extracted" $before]
 puts $handle "clock sinks given a leaf buffer: [llength $sinks]"
 puts $handle "cells added: $added, resized: $resized, nets routed again: $rerouted"
+if {[info exists clock_region_rerouted]} {
+  puts $handle "clock regions set level on the extraction: $clock_region_removed delay cells removed,\
+    [llength $clock_region_rerouted] root nets routed again"
+}
 # the nets of the rule are held only where the repair left them as they were
 set unchanged 1
 foreach name $rule_nets {
@@ -304,5 +325,27 @@ set held [hold_nets $rule_nets]
 if {[catch {detailed_route {*}[route_args]} route_error]} {
   discard_eco "the ECO's detailed routing stopped: $route_error" eco_routed
 }
+# markers that the router leaves are routed again as in the route stage: the nets that they name lose their
+# wires and are routed again, at most twice. the diode rounds run only on a route without markers, and in
+# signoff-14 one Metal2 short between two signal nets beside the input stage left the ECO's 13 antenna nets
+# unrepaired, so the ECO was discarded
+set marker_rounds 0
+while {[router_markers] > 0 && $marker_rounds < 2} {
+  set nets [marker_nets]
+  if {[llength $nets] == 0} break
+  puts "routing again: [join [lmap net $nets {$net getName}]]"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {detailed_route {*}[route_args]} route_error]} {
+    discard_eco "the ECO's detailed routing stopped: $route_error" eco_routed
+  }
+  incr marker_rounds
+}
+set handle [open [report_file eco.rpt] a]
+puts $handle "router markers after the ECO's route: [router_markers], after $marker_rounds rounds of routing the marked nets again"
+close $handle
 release_nets $held
 write_db $out/eco_routed.odb
