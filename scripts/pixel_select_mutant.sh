@@ -5,7 +5,9 @@
 # under Verilog's rules, but Verilator, the simulator of sign-off's bench and mutant runs, folds such an
 # index back into the word and reads the same pixels (tests/cases/checks/index_sign.sv), so a sign-off
 # mutant of that index cannot be caught there. This check makes the fault in a copy of the RTL, with the
-# pixels of slots 1 and 3 forced to zero, and passes only when every run of the bench fails.
+# pixels of slots 1 and 3 forced to zero, and passes only when every run of the bench that streams frames
+# fails. The register port's reset test (test=reset_access) streams no frame, so it cannot see the pixels,
+# and its result is shown but not required to fail.
 #
 #   scripts/pixel_select_mutant.sh OUT            the check
 #   scripts/pixel_select_mutant.sh OUT --self-test  the same steps on the unchanged RTL, where the check must fail
@@ -27,15 +29,20 @@ if [ "$mode" != --self-test ]; then
   grep -qxF "$faulty" "$out/project/rtl/lane_port.sv" || { echo "PIXEL-SELECT FAIL: the fault was not made"; exit 1; }
 fi
 (cd "$out/project" && signoff run -v -j 4 signoff/mrm_lane.toml --only design,bench --out "$out/run") > "$out/run.log" 2>&1
-runs=$(grep -cE "^ +(pass|fail) run/test=" "$out/run.log")
-failed=$(grep -cE "^ +fail run/test=" "$out/run.log")
+frameless='run/test=reset_access:'
+runs=$(grep -E "^ +(pass|fail) run/test=" "$out/run.log" | grep -cvF "$frameless")
+failed=$(grep -E "^ +fail run/test=" "$out/run.log" | grep -cvF "$frameless")
 cat "$out/run.log"
+if ! grep -qE "^ +(pass|fail) $frameless" "$out/run.log"; then
+  echo "PIXEL-SELECT FAIL: the bench has no run ${frameless%:}, which this check sets aside; see $out/run.log"
+  exit 1
+fi
 if [ "$runs" -eq 0 ] || ! grep -q "^PASS  design" "$out/run.log"; then
   echo "PIXEL-SELECT FAIL: the design check or the bench did not run; see $out/run.log"
   exit 1
 fi
 if [ "$failed" -ne "$runs" ]; then
-  verdict="$((runs - failed)) of $runs runs pass"
+  verdict="$((runs - failed)) of $runs runs that stream frames pass"
 else
   verdict=""
 fi
@@ -52,5 +59,6 @@ if [ -n "$verdict" ]; then
   echo "PIXEL-SELECT FAIL: $verdict with the pixels of slots 1 and 3 forced to zero"
   exit 1
 fi
-echo "all $runs runs of the bench fail with the pixels of slots 1 and 3 forced to zero"
+echo "all $runs runs of the bench that stream frames fail with the pixels of slots 1 and 3 forced to zero" \
+  "(${frameless%:} streams none and is set aside)"
 echo "PIXEL-SELECT PASS"
