@@ -199,6 +199,16 @@ if {![file isfile $out/reports/final.rpt]} {
 }
 set report [read_text $out/reports/final.rpt]
 foreach {check corner side} {setup slow max hold fast min} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  puts [format "note %s: %s at %s with the hand-off's constraints: worst slack %.3f ns at %s" $level $check $corner \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# the flow's final report gives the chains' inputs four core periods, since they are captured only in shift
+# mode (flow/load.tcl), while the functional constraints of the hand-off hold them to one period. the
+# comparison takes the flow's limit, and the line above gives the hand-off's own figure
+set_max_delay 30.0 -from [get_ports -quiet scan_in*]
+foreach {check corner side} {setup slow max hold fast min} {
   set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]
   if {![regexp -line "^$check at $corner: wns (\\S+) ns" $report -> reported] || ![string is double -strict $reported]} {
     check "$check at $corner" 0 "no '$check at $corner: wns' line in $out/reports/final.rpt"
