@@ -251,7 +251,9 @@ record closure-1). Each names the run or check that shows it fixed.
        is set on the built tree and again on the global routes, by the slack
        of the interface paths. Since run signoff-9 the top's own tree is built
        in regions under a spine from the port, and delay lines at the roots
-       of the regions and of the groups inside them set it level.
+       of the regions and of the groups inside them set it level. Since run
+       signoff-15 the ECO sets the regions level again on the route's
+       extraction, by removing delay cells at the roots of the late regions.
      - latency, skew, tree and hold buffers at the top before and after
        (run records closure-2 and signoff-6: interface paths +0.084 ns on the
        global routes against -0.454 ns with the fixed line); sign-off's
@@ -260,7 +262,10 @@ record closure-1). Each names the run or check that shows it fixed.
        lines: port skew 0.140 ns against 0.589 ns in signoff-8, clock slew
        99.7 ps at typical against 282 ps, 410 hold cells at the tree against
        825 (run record signoff-9; run records signoff-7 and signoff-8 give the
-       two alignments tried before on the one tree over the die)
+       two alignments tried before on the one tree over the die); port skew
+       0.096 ns in run signoff-15 against 0.993 ns in signoff-14, whose
+       regions, set level on the global routes' estimates, were about 1 ns
+       apart once extracted (run record signoff-15)
    * - C5
      - In the functional mode the input ``scan_in[15]`` had a setup check to
        ``u_lane3``, and one top chain hopped 1.1 mm from the south strip into

@@ -10,22 +10,21 @@ three asynchronous clocks and one reset for each clock. The SRAMs' array supply
 is joined to VDD inside the block.
 
 The outline, signal pins, supply ring and taps below are read from the power
-grid database of run signoff-14, whose later stages do not move them. The
-clocks' insertion delays come from the hand-off of the release run
-signoff-13. Other figures name the run they come from. Port names, modes and
-register contents are defined in the interface document, and the design in the
-specification.
+grid database of run signoff-15, whose later stages do not move them. The
+clocks' insertion delays come from the hand-off of run signoff-15. Other
+figures name the run they come from. Port names, modes and register contents
+are defined in the interface document, and the design in the specification.
 
 
 Outline and pins
 ================
 
-The die of ``mrm_top`` is 3,366.24 x 2,404.08 um with its origin at the lower
-left corner, and its core runs from (20.16, 22.68) to (3,346.08, 2,381.40) um.
+The die of ``mrm_top`` is 3,361.44 x 2,400.30 um with its origin at the lower
+left corner, and its core runs from (20.16, 22.68) to (3,341.28, 2,377.62) um.
 The margin between die and core holds the supply ring. The north edge has no
 signal pin.
 
-.. list-table:: Signal pins (run signoff-14)
+.. list-table:: Signal pins (run signoff-15)
    :header-rows: 1
    :widths: 10 10 8 26 46
 
@@ -37,19 +36,19 @@ signal pin.
    * - west
      - Metal3
      - 328
-     - y 960.54 to 1,372.56
+     - y 956.76 to 1,368.78
      - ``clk``, ``rst_n``, ``test_valid``, ``test_sof``, ``test_data``,
        ``ref_tvalid``, ``ref_tready``, ``ref_tdata``, ``ref_tlast``,
        ``ref_tuser``
    * - east
      - Metal3
      - 119
-     - y 205.80 to 354.48
+     - y 202.02 to 350.70
      - ``res_*``, ``cand_*``
    * - south
      - Metal4
      - 134
-     - x 20.64 to 2,599.68
+     - x 20.64 to 2,596.80
      - ``reg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -59,7 +58,7 @@ by the abstract.
 
 The block routes its signals on Metal1 to TopMetal2, the kit's highest layer,
 and its abstract blocks every routing layer from Metal1 to TopMetal2 over the
-rectangle (0, 0) to (3,366.24, 2,404.08) um. No chip net may therefore cross
+rectangle (0, 0) to (3,361.44, 2,400.30) um. No chip net may therefore cross
 the block on any layer, and chip nets reach it only at its pins and supply
 taps.
 
@@ -87,7 +86,7 @@ gaps divide the VDD ring's north side into four pieces and its south side into
 three, which are joined through the TopMetal1 straps and the ring's TopMetal1
 sides. The VDD ring has no vias to TopMetal1 under a gap.
 
-.. list-table:: Core ring (run signoff-14)
+.. list-table:: Core ring (run signoff-15)
    :header-rows: 1
    :widths: 10 10 14 42 24
 
@@ -99,46 +98,46 @@ sides. The VDD ring has no vias to TopMetal1 under a gap.
    * - VDD
      - south
      - TopMetal2
-     - 0.16 to 1,139.13, 1,165.13 to 2,261.11, 2,287.11 to 3,366.08
+     - 0.16 to 1,137.53, 1,163.53 to 2,257.91, 2,283.91 to 3,361.28
      - 1.18 to 9.68
    * - VDD
      - north
      - TopMetal2
-     - 0.16 to 858.64, 884.64 to 1,700.12, 1,726.12 to 2,541.60,
-       2,567.60 to 3,366.08
-     - 2,394.40 to 2,402.90
+     - 0.16 to 857.44, 883.44 to 1,697.72, 1,723.72 to 2,538.00,
+       2,564.00 to 3,361.28
+     - 2,390.62 to 2,399.12
    * - VDD
      - west
      - TopMetal1
      - 0.16 to 8.66
-     - 1.18 to 2,402.90
+     - 1.18 to 2,399.12
    * - VDD
      - east
      - TopMetal1
-     - 3,357.58 to 3,366.08
-     - 1.18 to 2,402.90
+     - 3,352.78 to 3,361.28
+     - 1.18 to 2,399.12
    * - VSS
      - south
      - TopMetal2
-     - 10.66 to 3,355.58
+     - 10.66 to 3,350.78
      - 11.68 to 20.18
    * - VSS
      - north
      - TopMetal2
-     - 10.66 to 3,355.58
-     - 2,383.90 to 2,392.40
+     - 10.66 to 3,350.78
+     - 2,380.12 to 2,388.62
    * - VSS
      - west
      - TopMetal1
      - 10.66 to 19.16
-     - 11.68 to 2,392.40
+     - 11.68 to 2,388.62
    * - VSS
      - east
      - TopMetal1
-     - 3,347.08 to 3,355.58
-     - 11.68 to 2,392.40
+     - 3,342.28 to 3,350.78
+     - 11.68 to 2,388.62
 
-.. list-table:: Supply taps on TopMetal2 (run signoff-14)
+.. list-table:: Supply taps on TopMetal2 (run signoff-15)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -148,19 +147,19 @@ sides. The VDD ring has no vias to TopMetal1 under a gap.
      - y (um)
    * - VDD
      - north
-     - 801.64 to 821.64, 1,643.12 to 1,663.12, 2,484.60 to 2,504.60
-     - 2,394.40 to 2,404.08
+     - 800.44 to 820.44, 1,640.72 to 1,660.72, 2,481.00 to 2,501.00
+     - 2,390.62 to 2,400.30
    * - VDD
      - south
-     - 1,082.13 to 1,102.13, 2,204.11 to 2,224.11
+     - 1,080.53 to 1,100.53, 2,200.91 to 2,220.91
      - 0.00 to 9.68
    * - VSS
      - north
-     - 861.64 to 881.64, 1,703.12 to 1,723.12, 2,544.60 to 2,564.60
-     - 2,383.90 to 2,404.08
+     - 860.44 to 880.44, 1,700.72 to 1,720.72, 2,541.00 to 2,561.00
+     - 2,380.12 to 2,400.30
    * - VSS
      - south
-     - 1,142.13 to 1,162.13, 2,264.11 to 2,284.11
+     - 1,140.53 to 1,160.53, 2,260.91 to 2,280.91
      - 0.00 to 20.18
 
 The grid's static drop was analysed with current entering at all five taps of
@@ -239,7 +238,7 @@ sources. Every crossing between them passes a synchronizer inside the block.
 The periods are those at which the block is signed off, with 0.25 ns of setup
 and 0.05 ns of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of the release run signoff-13)
+.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-15)
    :header-rows: 1
    :widths: 12 14 12 20 20 22
 
@@ -252,36 +251,38 @@ and 0.05 ns of hold uncertainty and 5% on-chip variation.
    * - ``clk``
      - 7.518 ns
      - 40 ns
-     - 2.10 to 5.13
-     - 1.36 to 3.18
-     - 0.95 to 2.10
+     - 3.18 to 4.42
+     - 2.07 to 2.82
+     - 1.46 to 1.94
    * - ``reg_clk``
      - 20 ns
      - 40 ns
-     - 0.73 to 0.91
-     - 0.46 to 0.58
-     - 0.32 to 0.39
+     - 0.83 to 1.02
+     - 0.53 to 0.65
+     - 0.35 to 0.44
    * - ``tck``
      - 100 ns
      - 40 ns
-     - 0.57 to 0.75
-     - 0.36 to 0.48
-     - 0.25 to 0.33
+     - 0.58 to 0.77
+     - 0.37 to 0.50
+     - 0.26 to 0.34
    * - lane ``clk``
      - 7.518 ns
      - 40 ns
-     - 1.55 to 2.76
-     - 0.98 to 1.74
-     - 0.66 to 1.18
+     - 1.53 to 2.86
+     - 0.97 to 1.74
+     - 0.65 to 1.15
 
 The insertion delays are the least and greatest network latency from the
-clock port to a register or lane clock pin, read by ``report_clock_latency``
-on the final database with the corner's extraction, and ``make handoff``
-writes them beside each timing model (``LEVEL_CORNER_latency.txt``). For the
-top's ``clk`` the least is the trunk to the lanes' clock pins, and the greatest
-the top's own registers. The lanes' own registers lie behind their pins by the
-lane row's figures. ``tdo`` is launched on the falling edge of ``tck``, 0.41 to
-0.45 ns after it at typical. The figures of ``clk`` rest on the SRAM's Liberty
+clock port to a register clock pin, read by ``report_clock_latency`` on the
+final database with the corner's extraction, and ``make handoff`` writes them
+beside each timing model (``LEVEL_CORNER_latency.txt``). The top's files of
+run signoff-15 list none of the lanes' clock pins, so the top's ``clk`` row
+runs from its earliest register, one of ``lane_test_data``, to its latest, in
+``u_res_output``. It does not give the lanes' pin arrival, which is discussed
+under Open items. The lanes' own registers lie behind their pins by the lane
+row's figures. ``tdo`` is launched on the falling edge of ``tck``, 0.44 to
+0.48 ns after it at typical. The figures of ``clk`` rest on the SRAM's Liberty
 model and are estimates.
 
 Resets
@@ -507,21 +508,16 @@ The release figures of the block are those of the run record of the release
 run. The figures in this document come from the run that each names, and are
 replaced by those of the release run when its views are handed off.
 
-The current RTL has not been signed off at the top. Its layout in run
-signoff-14 misses hold by 0.408 ns at slow on the input stage's scan inputs,
-and the port registers of ``clk`` lie 0.993 ns from their mean, because the
-input stage's clock region arrives about 1 ns after the others once routed.
-Views handed off from that run must not be used for the chip's timing.
-
 The clock trunk to the lanes' clock pins is meant to be twice the default
-width throughout, but 13 of its 28 nets keep a default-width segment next to a
-pin in runs signoff-13 and signoff-14 (specification, "Clock trees"). The trunk's
+width throughout, but 14 of its 28 nets keep a default-width segment next to a
+pin in run signoff-15 (specification, "Clock trees"). The trunk's
 electromigration and derating figures are those of the layout as routed.
 
-The top's timing models do not give the top's own registers in the clock
-tree paths of ``clk``. Those of signoff-12 give a maximum of 1.437 ns at
-typical and 1.004 ns at fast, the lanes' pin arrival, where the database reads
-3.18 and 2.10 ns, and 4.883 ns at slow against 5.13 ns. The models of run
-signoff-8 gave a minimum above the maximum, and those of signoff-9 were in
-order. Why has not been found, so the chip's clock tree is balanced to the
-insertion delays above, not to the models' clock tree paths.
+The top's timing models do not give the top's own registers in the maximum
+clock tree path of ``clk``. Those of run signoff-15 give a maximum of 2.193 ns
+at slow, 1.410 ns at typical and 0.975 ns at fast for a rising clock, the
+lanes' pin arrival, where the database reads 4.42, 2.82 and 1.94 ns. Their
+minimum of 3.344, 2.182 and 1.532 ns lies above the maximum at every corner,
+as in the models of run signoff-8, while those of signoff-9 were in order. Why
+has not been found, so the chip's clock tree is balanced to the insertion
+delays above, not to the models' clock tree paths.

@@ -1476,6 +1476,19 @@ packer's region at the far end of the south strip, the latest, has 2. Only the
 port is common to all regions, so the latency beyond it carries the full
 derate on paths between regions.
 
+The ECO sets the regions level a last time on the route's extraction
+(``flow/eco.tcl``), where it only removes cells. Each region whose registers'
+mean comes later than the earliest region's mean gives up the delay cells
+nearest its root, each cell's delay read from the extraction, while its mean
+stays at least half a cell's delay above the earliest. The root then takes the
+net that fed the first removed cell, and that net alone is routed again, so no
+new wire but these short ones is estimated. The step is needed because the
+global routes' estimates read the spine slower than the extraction does, by
+more the more spine buffers lie ahead of a region (0.5 ns over the 11 to 17
+spine buffers to the south strip's regions, 0.08 ns to the input stage's
+region, run signoff-14), and because the later global routes move the regions
+again after the levelling.
+
 An alignment by the ECO was tried before (run signoff-8, commit 3ef2fb8). It
 delayed the reference registers at their clock gate and fed the late registers'
 leaf buffers by lines of ``sg13g2_buf_16`` on the route's extraction. Its own

@@ -958,6 +958,28 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF PASS, figures recorded
      - 333,951
      - signoff-14
+   * - signoff-15a
+     - mrm_lane
+     - lane-45's layout, 4a58f63
+     - sign-off with the release bars, 6 threads
+     - +0.244
+     - 0
+     - +0.028
+     - -
+     - none; SIGNOFF PASS
+     - 333,951
+     - signoff-15
+   * - signoff-15b
+     - mrm_top
+     - 4a58f63 with 462007c's clock and ECO scripts, on lane-45
+     - the top with its clock regions set level on the extraction, 8 threads
+     - +0.566
+     - 0
+     - +0.064
+     - 691
+     - none; SIGNOFF PASS with the release bars, figures recorded; 14 of 28 trunk nets narrow at pins
+     - 504,035
+     - signoff-15
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -982,4 +1004,5 @@ routes, and the router's markers beside a trunk), and
 `signoff-11 <signoff-11.rst>`_ (both levels from an empty build to sign-off), and
 `signoff-12 <signoff-12.rst>`_ (the lanes' idle gate and the top's ECO), and
 `signoff-13 <signoff-13.rst>`_ (the release run from an empty build, trunk-1 and the trunk's widening), and
-`signoff-14 <signoff-14.rst>`_ (the mended RTL and reachable taps, with the top's clock regions out of balance after routing).
+`signoff-14 <signoff-14.rst>`_ (the mended RTL and reachable taps, with the top's clock regions out of balance after routing), and
+`signoff-15 <signoff-15.rst>`_ (the top on lane-45, with its clock regions set level on the extraction).
