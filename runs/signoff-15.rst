@@ -11,7 +11,10 @@ on the scripts of 462007c, and its floorplan, grid and placement stages on
 scripts that 462007c does not change. The lane's ECO was run again in place with
 the new script and wrote a database identical byte for byte to lane-45's. The
 top's tree took 4 minutes, its global route 43, its detailed route 86 and its
-ECO 14; the run reached the top's sign-off at 06:12.
+ECO 14. The ECO ran twice: the make of the top's sign-off read the committed
+Makefile, whose ECO stamp lists the clock scripts, and ran it again on the same
+route. It wrote the same database, so the final stage's stamp did not change,
+and the run reached the top's sign-off at 06:12.
 
 .. image:: pictures/signoff-15_top.png
    :alt: The top after routing: the four lanes, the input stage at the west edge, the solver and packer in the south strip
