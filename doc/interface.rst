@@ -481,7 +481,7 @@ Inputs are sampled at the rising edge.
 4. The host raises the next request only after ``reg_ack`` is low.
 
 A request raised at least 20 ``reg_clk`` cycles after both resets were last
-asserted, and at least 10 cycles after ``reg_ack`` was last high, is
+released, and at least 10 cycles after ``reg_ack`` was last high, is
 acknowledged within 7 + ceil(5 T\ :sub:`clk` / T\ :sub:`reg_clk`) ``reg_clk``
 cycles, counted from the falling edge at which ``reg_req`` rises to the falling
 edge at which ``reg_ack`` is first seen high (9 cycles at the signed-off periods

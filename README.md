@@ -12,17 +12,7 @@ JTAG-controlled memory BIST.
 
 ![Top after routing (run signoff-15): the four lanes outlined, the input stage at the west edge, the fit solver and event packer in the south strip, coloured by unit](runs/pictures/signoff-15_top.png)
 
-The RTL holds three mends made after release 1.0 (run signoff-13). A core
-reset now clears the register port's handshake, so no acknowledge from before
-the reset reaches the host and a held request is performed after it. A re-arm
-during a complete band's statistics pass no longer hides that band's
-underruns. Reference beats taken as CTRL.enable falls are now processed. Each
-mend has a directed test in the bench (`reset_access`, `rearm_underrun`,
-`disable_trail`) that fails on release 1.0. Every supply tap now runs to the
-die edge, and each VSS tap passes the VDD ring through a gap, so a chip strap
-reaches every tap without crossing the other rail.
-
-The lane of this RTL was laid out in run lane-45 and the top on it in run
+The lane of the current RTL was laid out in run lane-45 and the top on it in run
 signoff-15 (run records signoff-14 and signoff-15). Both levels give **SIGNOFF
 PASS** with the release bars. The lane passes with setup +0.244 ns, hold +0.028
 ns and 45.1 mW. The top passes with setup +0.566 ns, hold +0.078 ns at slow and
