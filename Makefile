@@ -84,9 +84,9 @@ $(BUILD)/%/stamps/grt: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/stamps/route: $(BUILD)/%/grt.odb FORCE
 	@flow/stamp.sh $@ $< $(COMMON) flow/route.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl $($*_CLOCK) $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/extract.tcl flow/eco.tcl flow/eco_trunk.tcl flow/eco_finish.tcl flow/trunk_width.tcl $($*_CLOCK) $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/final: $(BUILD)/%/eco.odb FORCE
-	@flow/stamp.sh $@ $< $(COMMON) flow/final.tcl $($*_SDC) $(SDC_PARTS)
+	@flow/stamp.sh $@ $< $(COMMON) flow/final.tcl flow/trunk_width.tcl $($*_SDC) $(SDC_PARTS)
 $(BUILD)/%/stamps/gds: $(BUILD)/%/final.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/$*/final.def scripts/stream_gds.py $($*_GDS)
 $(BUILD)/mrm_top/stamps/gds: $(BUILD)/mrm_lane/final.gds
@@ -121,6 +121,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,extract,STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco_trunk,$(OPENROAD) flow/eco_trunk.tcl)
 	$(call run,eco_finish,$(OPENROAD) flow/eco_finish.tcl)
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -12,7 +12,7 @@ if {[string match "*ECO discarded*" $report]} {
   exit 0
 }
 
-load_stage eco_routed
+load_stage eco_trunk
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
