@@ -63,6 +63,10 @@ if {[llength $neighbours] == 0} {
   exit 0
 }
 
+set narrow_shapes {}
+foreach name [dict keys $widen] {
+  dict set narrow_shapes $name [wire_shapes [[$block findNet $name] getWire]]
+}
 widen_trunk_paths $decoded $widen $trunk_rule
 foreach name $neighbours {
   set net [$block findNet $name]
@@ -72,6 +76,24 @@ foreach name $neighbours {
   odb::dbWire_destroy [$net getWire]
 }
 set held [hold_nets $rule_nets]
+
+# the router keeps a held shape's wires at the layer's least spacing, whatever the shape's width: a rerouted
+# net ran 0.235 um beside a widened Metal2 path (M2.e, 0.24 um, run signoff-16a), and giving the obstruction
+# its width (setEffectiveWidth) left it there. each widened shape is therefore held by one more obstruction,
+# larger by the difference between the wide and the least spacing. within the wide spacing of a widened
+# shape lie only the wires that are routed again
+set margins {}
+foreach candidate $candidates {
+  lassign $candidate name start layer spacing shapes
+  if {![dict exists $widen $name] || $start ni [dict get $widen $name]} continue
+  set bloat [expr {$spacing - [$layer getSpacing]}]
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    lappend margins [odb::dbObstruction_create $block $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
+      [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+  }
+}
+puts "widened shapes given a spacing margin: [llength $margins]"
 if {[catch {detailed_route {*}[route_args]} route_error]} {
   fail "the trunk's neighbours were not routed: $route_error"
 }
@@ -90,11 +112,39 @@ while {[router_markers] > 0 && $rounds < 2} {
   }
   incr rounds
 }
+foreach obstruction $margins {
+  odb::dbObstruction_destroy $obstruction
+}
 release_nets $held
+
+# every widened path is read again against the wires as routed, and one that a rerouted net came too near
+# takes the default width again
+lassign [trunk_wires [dict keys $widen]] - routed_patches
+set widened [lmap candidate $candidates {
+  lassign $candidate name start
+  expr {[dict exists $widen $name] && $start in [dict get $widen $name] ? $candidate : [continue]}
+}]
+set narrowed {}
+set narrowed_nets {}
+foreach candidate $widened conflict [trunk_conflicts $widened $routed_patches] {
+  if {[llength $conflict] > 0} {
+    lassign $candidate name start
+    dict set widen $name [lsearch -all -inline -not -exact [dict get $widen $name] $start]
+    lappend narrowed_nets $name
+    lappend narrowed "$name at [lrange [lindex [dict get $decoded $name] $start+1] 1 2] beside [join $conflict {; }]"
+  }
+}
+if {[llength $narrowed] > 0} {
+  widen_trunk_paths $decoded [dict filter $widen script {name -} {expr {$name in $narrowed_nets}}] $trunk_rule $narrow_shapes
+}
 
 # a route with markers gives way to the ECO's own, without the widening
 set handle [open [report_file eco_trunk.rpt] a]
 puts $handle "router markers: [router_markers], after $rounds rounds of routing the marked nets again"
+puts $handle "widened paths given the default width again after routing: [llength $narrowed]"
+foreach line $narrowed {
+  puts $handle "  $line"
+}
 if {[router_markers] > 0} {
   puts $handle "widening discarded, the ECO's route stands"
   close $handle

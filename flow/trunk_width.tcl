@@ -246,12 +246,12 @@ proc trunk_conflicts {candidates patches {block_masters {}}} {
 }
 
 # the wires written again item by item, the listed paths of each net at the rule's width. every shape must
-# keep its place
-proc widen_trunk_paths {decoded widen rule} {
+# keep its place, or that of the shapes given for the net
+proc widen_trunk_paths {decoded widen rule {shapes {}}} {
   set block [ord::get_db_block]
   foreach name [dict keys $widen] {
     set net [$block findNet $name]
-    set before [wire_shapes [$net getWire]]
+    set before [expr {[dict exists $shapes $name] ? [dict get $shapes $name] : [wire_shapes [$net getWire]]}]
     if {[$net getNonDefaultRule] eq "NULL"} {
       $net setNonDefaultRule $rule
     }
