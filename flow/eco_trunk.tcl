@@ -75,47 +75,102 @@ foreach name $neighbours {
   }
   odb::dbWire_destroy [$net getWire]
 }
-set held [hold_nets $rule_nets]
-
-# the router keeps a held shape's wires at the layer's least spacing, whatever the shape's width: a rerouted
-# net ran 0.235 um beside a widened Metal2 path (M2.e, 0.24 um, run signoff-16a), and giving the obstruction
-# its width (setEffectiveWidth) left it there. each widened shape is therefore held by one more obstruction,
-# larger by the difference between the wide and the least spacing. within the wide spacing of a widened
-# shape lie only the wires that are routed again
-set margins {}
-foreach candidate $candidates {
-  lassign $candidate name start layer spacing shapes
-  if {![dict exists $widen $name] || $start ni [dict get $widen $name]} continue
-  set bloat [expr {$spacing - [$layer getSpacing]}]
-  foreach shape $shapes {
-    lassign $shape x1 y1 x2 y2
+# the trunk held, the nets without wires routed, and the nets that the router's markers name routed again, at
+# most twice. the router keeps a held shape's wires at the layer's least spacing, whatever the shape's width:
+# a rerouted net ran 0.235 um beside a widened Metal2 path (M2.e, 0.24 um, run signoff-16a), and giving the
+# obstruction its width (setEffectiveWidth) left it there. so each listed wide shape is held by one more
+# obstruction, larger by the difference between the wide and the least spacing
+proc route_held {rule_nets wide_shapes} {
+  set block [ord::get_db_block]
+  set held [hold_nets $rule_nets]
+  set margins {}
+  foreach shape $wide_shapes {
+    lassign $shape layer x1 y1 x2 y2 spacing
+    set bloat [expr {$spacing - [$layer getSpacing]}]
     lappend margins [odb::dbObstruction_create $block $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
       [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
-  }
-}
-puts "widened shapes given a spacing margin: [llength $margins]"
-if {[catch {detailed_route {*}[route_args]} route_error]} {
-  fail "the trunk's neighbours were not routed: $route_error"
-}
-set rounds 0
-while {[router_markers] > 0 && $rounds < 2} {
-  set nets [marker_nets]
-  if {[llength $nets] == 0} break
-  puts "routing again: [join [lmap net $nets {$net getName}]]"
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
   if {[catch {detailed_route {*}[route_args]} route_error]} {
     fail "the trunk's neighbours were not routed: $route_error"
   }
-  incr rounds
+  set rounds 0
+  while {[router_markers] > 0 && $rounds < 2} {
+    set nets [marker_nets]
+    if {[llength $nets] == 0} break
+    puts "routing again: [join [lmap net $nets {$net getName}]]"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {[catch {detailed_route {*}[route_args]} route_error]} {
+      fail "the trunk's neighbours were not routed: $route_error"
+    }
+    incr rounds
+  }
+  foreach obstruction $margins {
+    odb::dbObstruction_destroy $obstruction
+  }
+  release_nets $held
+  return $rounds
 }
-foreach obstruction $margins {
-  odb::dbObstruction_destroy $obstruction
+
+# wide shapes of the trunk that a rerouted net comes nearer than the wide spacing, as {net shape}
+proc neighbour_conflicts {neighbours trunk_nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set wide {}
+  foreach name $trunk_nets {
+    foreach shape [wire_shapes [[$block findNet $name] getWire]] {
+      lassign $shape layer x1 y1 x2 y2
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      if {[$layer getRoutingLevel] < 2 || $width < 2 * [$layer getWidth]} continue
+      lappend wide [list $layer $x1 $y1 $x2 $y2 [$layer findV55Spacing $width [expr {100 * $dbu}]]]
+    }
+  }
+  set found {}
+  foreach name $neighbours {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      fail "the rerouted net $name has no wire"
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x1 y1 x2 y2
+      foreach trunk $wide {
+        lassign $trunk trunk_layer tx1 ty1 tx2 ty2 spacing
+        if {$trunk_layer eq $layer && $x1 < $tx2 + $spacing && $x2 > $tx1 - $spacing && $y1 < $ty2 + $spacing
+            && $y2 > $ty1 - $spacing && [lsearch -exact $found [list $name $trunk]] < 0} {
+          lappend found [list $name $trunk]
+        }
+      }
+    }
+  }
+  return $found
 }
-release_nets $held
+
+set wide_shapes {}
+foreach candidate $candidates {
+  lassign $candidate name start layer spacing shapes
+  if {![dict exists $widen $name] || $start ni [dict get $widen $name]} continue
+  foreach shape $shapes {
+    lappend wide_shapes [list $layer {*}$shape $spacing]
+  }
+}
+set rounds [route_held $rule_nets $wide_shapes]
+
+# a rerouted net that came too near a wide trunk shape that was not widened here, such as one that the router
+# laid at the rule's width, is routed once more with that shape held by a larger obstruction too (0.235 um
+# from clock_trunk_12_net in run signoff-16b)
+set near [neighbour_conflicts $neighbours $trunk_nets]
+set near_nets [lsort -unique [lmap entry $near {lindex $entry 0}]]
+if {[llength $near_nets] > 0} {
+  puts "routing again beside wide trunk shapes: [join $near_nets]"
+  foreach name $near_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  lappend wide_shapes {*}[lsort -unique [lmap entry $near {lindex $entry 1}]]
+  incr rounds [route_held $rule_nets $wide_shapes]
+}
 
 # every widened path is read again against the wires as routed, and one that a rerouted net came too near
 # takes the default width again
@@ -138,17 +193,25 @@ if {[llength $narrowed] > 0} {
   widen_trunk_paths $decoded [dict filter $widen script {name -} {expr {$name in $narrowed_nets}}] $trunk_rule $narrow_shapes
 }
 
-# a route with markers gives way to the ECO's own, without the widening
+# a route with markers, or with a rerouted net still too near a wide trunk shape, gives way to the ECO's own,
+# without the widening
+set near [neighbour_conflicts $neighbours $trunk_nets]
 set handle [open [report_file eco_trunk.rpt] a]
+puts $handle "rerouted nets too near a wide trunk shape: [llength $near]"
+foreach entry $near {
+  lassign $entry name shape
+  lassign $shape layer x1 y1
+  puts $handle "  $name beside a [$layer getName] shape at ([expr {$x1 / 1000.0}], [expr {$y1 / 1000.0}]) um"
+}
 puts $handle "router markers: [router_markers], after $rounds rounds of routing the marked nets again"
 puts $handle "widened paths given the default width again after routing: [llength $narrowed]"
 foreach line $narrowed {
   puts $handle "  $line"
 }
-if {[router_markers] > 0} {
+if {[router_markers] > 0 || [llength $near] > 0} {
   puts $handle "widening discarded, the ECO's route stands"
   close $handle
-  puts "FLOW WARNING: the trunk's neighbours left router markers, so the ECO's route stands without the widening"
+  puts "FLOW WARNING: the trunk's neighbours left router markers or came too near, so the ECO's route stands without the widening"
   file copy -force $out/eco_routed.odb $out/eco_trunk.odb
   exit 0
 }
