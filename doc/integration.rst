@@ -509,8 +509,8 @@ run. The figures in this document come from the run that each names, and are
 replaced by those of the release run when its views are handed off.
 
 The clock trunk to the lanes' clock pins is meant to be twice the default
-width throughout, but 10 of its 28 nets keep a default-width segment next to a
-pin in run signoff-16 (specification, "Clock trees"). The trunk's
+width throughout, but 14 of its 28 nets keep a default-width segment next to a
+pin in run signoff-15 (specification, "Clock trees"). The trunk's
 electromigration and derating figures are those of the layout as routed.
 
 The top's timing models do not give the top's own registers in the maximum

@@ -1292,19 +1292,23 @@ pins, is at twice the default width for the same electromigration margin.
 
 The detailed router narrows every wire of a non-default rule to the default
 width where it reaches a pin, and the installed release has no command to stop
-it. The trunk's narrowed paths are given the rule's width again in two steps.
-On the ECO's route, a path whose wide shape would come within 0.24 um (Metal2
-to Metal5 spacing at a width of 0.39 um or more) of nothing but other signal
-nets' wires is widened, and those nets are routed again around the held trunk.
-That result is kept only if the route has no marker, and a path that a rerouted
-net still comes too near takes the default width again. The final stage, which
-moves no wire, then widens each path whose wide shape stays 0.24 um from every
-shape of another net, cell or lane, and from any shape of its own net that it
-does not touch. Paths into a lane's clock pin stay narrow, because the pin is
-0.2 um wide inside the lane's blockage. So do paths beside a supply via, a
-cell's pin, a clock net or a shape of their own net, and the clock port's net,
-which cannot be held while the ECO routes. Both steps list every path that
-they widened or left, with the shapes that stopped it.
+it. The final stage therefore gives each narrowed path of the trunk the rule's
+width again where the wide shape stays 0.24 um (Metal2 to Metal5 spacing at a
+width of 0.39 um or more) from every shape of another net, cell or lane, and
+from any shape of its own net that it does not touch. Paths into a lane's clock
+pin stay narrow, because the pin is 0.2 um wide inside the lane's blockage, and
+so do paths beside a supply via or another net's wire. The stage lists every
+path that it widened or left, with the shape that stopped it.
+
+Ahead of the final stage, the ECO tries to widen on its own route each
+narrowed path that only other signal nets' wires stand near, and routes those
+nets again around the held trunk, each widened shape held by an obstruction
+larger by the difference between the wide and the least spacing. It keeps the
+result only if the route has no marker and no rerouted net comes nearer than
+the wide spacing to a wide shape of the trunk, and otherwise the ECO's route
+stands. The router does not keep that spacing to the obstructions, and in run
+signoff-16c a rerouted net stayed 0.235 um from a Metal2 segment that the
+router had laid at the rule's width, so the ECO's route stood.
 
 The two structures are aligned by two delay lines of ``sg13g2_buf_8`` beside
 the port, one ahead of the top's root buffer and one ahead of the trunk. Only

@@ -980,6 +980,39 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF PASS with the release bars, figures recorded; 14 of 28 trunk nets narrow at pins
      - 504,035
      - signoff-15
+   * - signoff-16a
+     - mrm_top
+     - 8b9e111 on signoff-15's route
+     - the ECO's trunk step, 8 threads
+     - +0.649 (flow)
+     - 0
+     - +0.064
+     - 691
+     - 1 Metal2 spacing beside a widened trunk path; SIGNOFF FAIL; 9 of 28 trunk nets narrow
+     - 504,035
+     - signoff-16
+   * - signoff-16b
+     - mrm_top
+     - 8737b53 on signoff-15's route
+     - the trunk step with larger obstructions, 8 threads
+     - +0.649 (flow)
+     - 0
+     - +0.064
+     - 691
+     - 1 Metal2 spacing beside a trunk segment laid wide by the router; SIGNOFF FAIL; 10 of 28 narrow
+     - 504,035
+     - signoff-16
+   * - signoff-16c
+     - mrm_top
+     - 8e666a5 on signoff-16b's ECO route
+     - the trunk step discarded, 8 threads
+     - +0.649 (flow)
+     - 0
+     - +0.064
+     - 691
+     - the layout of signoff-15; 14 of 28 trunk nets narrow
+     - 504,035
+     - signoff-16
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -1005,4 +1038,5 @@ routes, and the router's markers beside a trunk), and
 `signoff-12 <signoff-12.rst>`_ (the lanes' idle gate and the top's ECO), and
 `signoff-13 <signoff-13.rst>`_ (the release run from an empty build, trunk-1 and the trunk's widening), and
 `signoff-14 <signoff-14.rst>`_ (the mended RTL and reachable taps, with the top's clock regions out of balance after routing), and
-`signoff-15 <signoff-15.rst>`_ (the top on lane-45, with its clock regions set level on the extraction).
+`signoff-15 <signoff-15.rst>`_ (the top on lane-45, with its clock regions set level on the extraction), and
+`signoff-16 <signoff-16.rst>`_ (the clock trunk's neighbours routed again in the ECO, trunk-3 to trunk-6).

@@ -1,15 +1,18 @@
 =======================================================================
-signoff-16: the clock trunk widened on the ECO's route
+signoff-16: the clock trunk's neighbours routed again in the ECO
 =======================================================================
 
 Two ``make signoff`` runs at eight threads on the build of signoff-15, whose
-stages up to the top's route were up to date. Only the ECO's scripts and the
-final stage changed, so in each run the lane's ECO and final stage ran again
-and wrote databases equal to lane-45's (its views and GDS were not remade), and
-the top's extraction, ECO, new trunk step, diode round and final stage ran on
-signoff-15's route. The top's ECO wrote a routed database equal byte for byte
-to signoff-15's in both runs. Run signoff-16a began on commit 8b9e111 and
-signoff-16b on 8737b53.
+stages up to the top's route were up to date, and a third run of the top from
+its ECO. Only the ECO's scripts and the final stage changed, so the lane's ECO
+and final stage ran again and wrote databases equal to lane-45's (its views and
+GDS were not remade), and the top's extraction, ECO, new trunk step, diode
+round and final stage ran on signoff-15's route. The top's ECO session wrote a
+routed database equal byte for byte to signoff-15's in signoff-16a and
+signoff-16b. Run signoff-16a began on commit 8b9e111 and signoff-16b on
+8737b53. Run signoff-16c ran the trunk step of commit 8e666a5 by hand on
+signoff-16b's ECO database, with the ECO's stamp written first, then the diode
+round, the final stage, the GDS and the top's sign-off through make.
 
 .. image:: pictures/signoff-16_top.png
    :alt: The top after routing: the four lanes, the input stage at the west edge, the solver and packer in the south strip
@@ -35,11 +38,13 @@ A new step of the ECO, after the ECO's own route, widens each narrowed trunk
 path whose only neighbours within 0.24 um are other signal nets' wires, takes
 those nets' wires away, and routes them again with the trunk held. Each widened
 shape is held by an obstruction 0.03 um larger than itself, because the router
-keeps only the least spacing (0.21 um) to a held shape. After routing, every
-widened path is checked against the routed wires again and one that a rerouted
-net still comes too near takes the default width again. The step is kept only
-if its route leaves no marker. The final stage then widens the other paths as
-before. Both share flow/trunk_width.tcl.
+keeps only the least spacing (0.21 um) to a held shape. After routing, a
+rerouted net that comes nearer than the wide spacing to any wide shape of the
+trunk is routed once more with that shape held the same way, and every widened
+path is checked against the routed wires again. The step is kept only if its
+route leaves no marker and no rerouted net too near a wide trunk shape. The
+final stage then widens the other paths as before. Both share
+flow/trunk_width.tcl.
 
 Runs
 ====
@@ -82,5 +87,63 @@ Run signoff-16b (commit 8737b53) is that form in ``make signoff``::
     ECO kept
     trunk paths widened: 29 of 45
 
+In signoff-16b the top failed on the same spacing, now beside a Metal2 segment
+that the router had laid at the rule's width (x 1962.04 to 1962.44 um, y 331.6
+to 344.6 um), which the step had not widened and so had not held by a larger
+obstruction::
+
+    fail rules/Metal_Spacing/Metal2: 1 ... clock_trunk_12_net and net5814 at 1962.557 343.560 um
+
+Run signoff-16c routed ``net5814`` again with that segment held by a larger
+obstruction as well. The router put it back 0.235 um from the segment, that is
+0.205 um from the obstruction, and reported no marker, so the step discarded
+its work and the ECO's route stood::
+
+    rerouted nets too near a wide trunk shape: 1
+      net5814 beside a Metal2 shape at (1962.04, 331.6) um
+    widening discarded, the ECO's route stands
+
 Results
 =======
+
+.. list-table:: The top's trunk and sign-off in the four layouts
+   :header-rows: 1
+
+   * - Run
+     - Trunk nets narrow
+     - Top sign-off
+   * - signoff-15
+     - 14 of 28
+     - SIGNOFF PASS with the release bars
+   * - signoff-16a
+     - 9 of 28 (run trunk-4, the same step)
+     - SIGNOFF FAIL on routing and drc, one M2.e spacing
+   * - signoff-16b
+     - 10 of 28
+     - SIGNOFF FAIL on routing and drc, one Metal2 spacing
+   * - signoff-16c
+     - 14 of 28, the same nets and segments as signoff-15
+     - see below
+
+In signoff-16c the step was discarded, and the diode round and final stage
+then gave the same reports as signoff-15 (no marker and no antenna net after
+the ECO, 29 of 52 paths widened by the final stage, setup +0.649 ns at slow and
+hold +0.064 ns at fast in the flow's report). The trunk check failed on the
+same 14 nets with the same segments. The lane passed with the release bars in
+signoff-16a and signoff-16b (setup +0.244 ns, hold +0.028 ns, 45.1 mW),
+lane-45's figures.
+
+Not checked
+===========
+
+The trunk target is still missed at 14 of 28, so the
+pending row stands with signoff-15's figure. The router's handling of
+obstructions was read only from its results (0.205 um kept to an obstruction
+on Metal2 with no marker). A rerouted net that comes too near a segment that
+the router laid wide could instead be met by giving that segment the default
+width, as the step does for its own paths; that was not tried. The project
+checks and the hand-off were not run on signoff-16c, whose layout gives the
+same trunk, reports and figures as signoff-15, so signoff-15's stand. Runs
+signoff-16a and signoff-16b ran the project checks only in part (16a: 23 of 24
+passed and the trunk check failed at 9 of 28; 16b: stopped) and their
+hand-offs are not the release's.

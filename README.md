@@ -27,13 +27,11 @@ signoff-15.
 The design is **not signed off** as a whole, because one of the project's own
 checks misses, as in release 1.0, and stays in `signoff/pending` with its
 figure and cause. The clock trunks should be twice the default width up to
-each lane clock pin, but 10 of 28 trunk nets keep a segment at the default
+each lane clock pin, but 14 of 28 trunk nets keep a segment at the default
 width next to a pin. The installed router narrows every wire of a non-default
-rule at pins. The ECO widens the narrowed paths that only other signal nets'
-wires stand near and routes those nets again, and the final stage widens the
-others where the wide shape keeps its spacing. The paths that remain run into
-the lanes' 0.2 um clock pins, lie on the clock port's net, or pass close to
-their own net's shapes or to other wires. Every other project
+rule at pins, and the final stage widens each narrowed path where the wide
+shape keeps its spacing. The paths that remain run into the lanes' 0.2 um
+clock pins, beside supply vias or close to other wires. Every other project
 check passes.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
@@ -62,7 +60,7 @@ SRAM's Liberty model, and the top is timed with the lane's own Liberty views.
 | Supply taps | five a rail on TopMetal2, three north and two south | 3 north and 2 south a rail, each reaching the die edge clear of the other rail | floorplan check, run signoff-15 | met |
 | Static IR | 2% a rail, shared between the levels | at 1.25 times power VDD 0.891% (lane 0.148% + top 0.743%), VSS 0.620%, with the current entering at the taps as built | `scripts/ir_report.py` on run signoff-15 | met |
 | Electromigration | 60% of the LEF DC limit at 1.25x power | worst 49.5% (Metal1 in the top's south strip); top worst via TopVia2 22.3% beside a north tap | `scripts/em_check.py` on run signoff-15 | met; via limits read per cut |
-| Clock trunks | twice the default width to each lane clock pin | 10 of 28 trunk nets keep a default-width segment next to a pin; the installed router narrows every rule wire at a pin, and the ECO and the final stage widen it where the spacing allows | `scripts/clock_trunk.tcl` on run signoff-16 | missed |
+| Clock trunks | twice the default width to each lane clock pin | 14 of 28 trunk nets keep a default-width segment next to a pin; the installed router narrows every rule wire at a pin and the final stage widens it where the spacing allows | `scripts/clock_trunk.tcl` on run signoff-15 | missed |
 | Idle power | 15% of full load at most | 8.7% (12.96 of 149.37 mW) with the lanes' clock stopped in the idle tail | `scripts/idle_power.py` on run signoff-15 | met |
 | Placed cells | about 77,000 | 98,145 (4 x 17,986 + 26,201, without fill) | runs lane-45 and signoff-15 | above the estimate, scan, repair and diodes included |
 | Scan | chains per domain, under about 700 flops | lane 4 x 662 to 663, top 7 x 586, 86 and 88 | floorplan check, `scripts/scan_shift.py` on run signoff-3 | met |
@@ -128,11 +126,12 @@ the late regions' roots. At the top, the nets of
 the clock trunk's non-default rule, whose wires the incremental router does not
 respect (run record signoff-8), are held while the ECO's nets and diodes are
 routed: their shapes stand as obstructions and their wires are given back
-unchanged. The router narrows the trunk's wires at pins. Where only other
-signal nets' wires stand near a narrowed path, the ECO gives it the rule's width
-and routes those nets again around it, and keeps the result only without a
-router marker. The final stage widens the other paths wherever the wide shape
-keeps its spacing to every other shape. Threads are fixed at eight, so runs repeat exactly: the lane of
+unchanged. The final stage gives the trunk's paths that the router narrowed at
+pins the rule's width again wherever the wide shape keeps its spacing to every
+other shape. A step of the ECO tries first to widen the paths that only other
+signal nets' wires stand near, routing those nets again, and keeps that only
+when no rerouted net comes too near the trunk (it did not in run signoff-16c).
+Threads are fixed at eight, so runs repeat exactly: the lane of
 signoff-13, from an empty build, equals that of signoff-11 file for file. In
 `make signoff` the lane's sign-off runs beside the top's flow.
 
