@@ -123,13 +123,19 @@ Results
      - SIGNOFF FAIL on routing and drc, one Metal2 spacing
    * - signoff-16c
      - 14 of 28, the same nets and segments as signoff-15
-     - see below
+     - SIGNOFF PASS with the release bars
 
 In signoff-16c the step was discarded, and the diode round and final stage
 then gave the same reports as signoff-15 (no marker and no antenna net after
 the ECO, 29 of 52 paths widened by the final stage, setup +0.649 ns at slow and
 hold +0.064 ns at fast in the flow's report). The trunk check failed on the
-same 14 nets with the same segments. The lane passed with the release bars in
+same 14 nets with the same segments. The top's sign-off with the release bars
+passed every item and gave signoff-15's figures::
+
+    figures: ... power_mw=212.68 ... setup_slack_ns=0.56581 hold_slack_ns=0.064452 ... excepted_endpoints=9130
+    SIGNOFF PASS mrm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane passed with the release bars in
 signoff-16a and signoff-16b (setup +0.244 ns, hold +0.028 ns, 45.1 mW),
 lane-45's figures.
 
