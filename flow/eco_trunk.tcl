@@ -115,7 +115,8 @@ proc route_held {rule_nets wide_shapes} {
   return $rounds
 }
 
-# wide shapes of the trunk that a rerouted net comes nearer than the wide spacing, as {net shape}
+# wide shapes of the trunk that a rerouted net comes nearer than the wide spacing, as {net shape}, each shape
+# as {layer x1 y1 x2 y2 spacing trunk_net}
 proc neighbour_conflicts {neighbours trunk_nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -125,7 +126,7 @@ proc neighbour_conflicts {neighbours trunk_nets} {
       lassign $shape layer x1 y1 x2 y2
       set width [expr {min($x2 - $x1, $y2 - $y1)}]
       if {[$layer getRoutingLevel] < 2 || $width < 2 * [$layer getWidth]} continue
-      lappend wide [list $layer $x1 $y1 $x2 $y2 [$layer findV55Spacing $width [expr {100 * $dbu}]]]
+      lappend wide [list $layer $x1 $y1 $x2 $y2 [$layer findV55Spacing $width [expr {100 * $dbu}]] $name]
     }
   }
   set found {}
@@ -158,20 +159,6 @@ foreach candidate $candidates {
 }
 set rounds [route_held $rule_nets $wide_shapes]
 
-# a rerouted net that came too near a wide trunk shape that was not widened here, such as one that the router
-# laid at the rule's width, is routed once more with that shape held by a larger obstruction too (0.235 um
-# from clock_trunk_12_net in run signoff-16b)
-set near [neighbour_conflicts $neighbours $trunk_nets]
-set near_nets [lsort -unique [lmap entry $near {lindex $entry 0}]]
-if {[llength $near_nets] > 0} {
-  puts "routing again beside wide trunk shapes: [join $near_nets]"
-  foreach name $near_nets {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  lappend wide_shapes {*}[lsort -unique [lmap entry $near {lindex $entry 1}]]
-  incr rounds [route_held $rule_nets $wide_shapes]
-}
-
 # every widened path is read again against the wires as routed, and one that a rerouted net came too near
 # takes the default width again
 lassign [trunk_wires [dict keys $widen]] - routed_patches
@@ -193,6 +180,31 @@ if {[llength $narrowed] > 0} {
   widen_trunk_paths $decoded [dict filter $widen script {name -} {expr {$name in $narrowed_nets}}] $trunk_rule $narrow_shapes
 }
 
+# a rerouted net that came too near a wide trunk path that the router laid at the rule's width gives that path
+# the default width. routed once more, beside a larger obstruction, net5814 came back to 0.235 um from such a
+# Metal2 path of clock_trunk_12_net, 0.205 um from the obstruction, with no router marker (run signoff-16c)
+set near [neighbour_conflicts $neighbours $trunk_nets]
+set laid_nets [lsort -unique [lmap entry $near {lindex $entry 1 6}]]
+set laid {}
+if {[llength $laid_nets] > 0} {
+  lassign [trunk_wires $laid_nets] laid_decoded
+  set laid_paths [trunk_candidates $laid_decoded $trunk_rule 1]
+  foreach entry $near {
+    lassign $entry neighbour shape
+    lassign $shape layer x1 y1 x2 y2 - name
+    foreach path $laid_paths {
+      lassign $path path_name start path_layer - shapes
+      if {$path_name eq $name && $path_layer eq $layer && [list $x1 $y1 $x2 $y2] in $shapes
+          && !([dict exists $laid $name] && $start in [dict get $laid $name])} {
+        dict lappend laid $name $start
+        lappend narrowed "$name at [lrange [lindex [dict get $laid_decoded $name] $start+1] 1 2], laid wide by the\
+          router, beside wire $neighbour"
+      }
+    }
+  }
+  widen_trunk_paths $laid_decoded $laid NULL
+}
+
 # a route with markers, or with a rerouted net still too near a wide trunk shape, gives way to the ECO's own,
 # without the widening
 set near [neighbour_conflicts $neighbours $trunk_nets]
@@ -204,7 +216,7 @@ foreach entry $near {
   puts $handle "  $name beside a [$layer getName] shape at ([expr {$x1 / 1000.0}], [expr {$y1 / 1000.0}]) um"
 }
 puts $handle "router markers: [router_markers], after $rounds rounds of routing the marked nets again"
-puts $handle "widened paths given the default width again after routing: [llength $narrowed]"
+puts $handle "trunk paths given the default width after routing: [llength $narrowed]"
 foreach line $narrowed {
   puts $handle "  $line"
 }

@@ -70,14 +70,15 @@ proc trunk_wires {trunk_nets} {
   return [list $decoded $patches]
 }
 
-# narrowed paths: points only, on one routing layer of the rule, as wide rectangles
-proc trunk_candidates {decoded rule} {
+# narrowed paths: points only, on one routing layer of the rule, as wide rectangles. with wide set, the paths
+# of the same kind that the router laid at the rule's width
+proc trunk_candidates {decoded rule {wide 0}} {
   set block [ord::get_db_block]
   set candidates {}
   dict for {name items} $decoded {
     foreach start [lsearch -index 0 -all $items path] {
       lassign [lindex $items $start] - layer - layer_rule
-      if {$layer_rule ne "NULL" || [$layer getRoutingLevel] < 2} continue
+      if {($layer_rule ne "NULL") != $wide || [$layer getRoutingLevel] < 2} continue
       set width [[$rule getLayerRule $layer] getWidth]
       set half [expr {$width / 2}]
       set points {}
@@ -245,14 +246,15 @@ proc trunk_conflicts {candidates patches {block_masters {}}} {
   return $conflicts
 }
 
-# the wires written again item by item, the listed paths of each net at the rule's width. every shape must
-# keep its place, or that of the shapes given for the net
+# the wires written again item by item, the listed paths of each net at the rule's width, or at the default
+# width where the rule is NULL. every shape must keep its place, or that of the shapes given for the net, and
+# cover it when widened or lie within it when narrowed
 proc widen_trunk_paths {decoded widen rule {shapes {}}} {
   set block [ord::get_db_block]
   foreach name [dict keys $widen] {
     set net [$block findNet $name]
     set before [expr {[dict exists $shapes $name] ? [dict get $shapes $name] : [wire_shapes [$net getWire]]}]
-    if {[$net getNonDefaultRule] eq "NULL"} {
+    if {$rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
       $net setNonDefaultRule $rule
     }
     set encoder [odb::dbWireEncoder]
@@ -263,7 +265,7 @@ proc widen_trunk_paths {decoded widen rule {shapes {}}} {
         path {
           lassign $item - layer type layer_rule
           if {$index in [dict get $widen $name]} {
-            set layer_rule [$rule getLayerRule $layer]
+            set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
           }
           if {$layer_rule eq "NULL"} {
             $encoder newPath $layer $type
@@ -287,7 +289,8 @@ proc widen_trunk_paths {decoded widen rule {shapes {}}} {
     foreach old $before new $after {
       lassign $old layer x1 y1 x2 y2
       lassign $new new_layer nx1 ny1 nx2 ny2
-      if {$new_layer ne $layer || $nx1 > $x1 || $ny1 > $y1 || $nx2 < $x2 || $ny2 < $y2} {
+      if {$new_layer ne $layer || ($rule ne "NULL" && ($nx1 > $x1 || $ny1 > $y1 || $nx2 < $x2 || $ny2 < $y2))
+          || ($rule eq "NULL" && ($nx1 < $x1 || $ny1 < $y1 || $nx2 > $x2 || $ny2 > $y2))} {
         fail "a shape of $name on [$layer getName] at ($x1, $y1) did not keep its place in the widening"
       }
     }
