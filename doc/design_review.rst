@@ -321,14 +321,15 @@ record closure-1). Each names the run or check that shows it fixed.
        every wire of a non-default rule to the default width next to each
        pin, a setting compiled into the release with no command to keep the
        width for a net (``set_routing_disable_auto_taper`` is not in this
-       release). The final stage gives each narrowed trunk path the rule's
-       width again where the wide shape keeps the wide-metal spacing to every
-       other shape (specification, "Clock trees"). Paths into the lanes'
-       0.2 um clock pins, beside supply vias or beside other nets' wires stay
-       narrow.
-     - ``scripts/clock_trunk.tcl`` on the release run: 13 of 28 trunk nets
-       narrow at pins in run signoff-13 (27 in signoff-12), with the top's DRC
-       and LVS clean
+       release). The ECO routes other signal nets away from the narrowed
+       paths that only their wires stand near, and the final stage gives each
+       narrowed trunk path the rule's width again where the wide shape keeps
+       the wide-metal spacing to every other shape (specification, "Clock
+       trees"). Paths into the lanes' 0.2 um clock pins, beside supply vias
+       or beside other nets' wires stay narrow.
+     - ``scripts/clock_trunk.tcl``: 10 of 28 trunk nets narrow at pins in
+       run signoff-17, with the top's DRC and LVS clean (13 in the release
+       run signoff-13, 14 in signoff-15, 27 in signoff-12)
    * - C9
      - Idle power was 37.9% of full load against 15%, because the read
        registers, the lanes' ungated registers and the top's trees stay

@@ -11,7 +11,7 @@ is joined to VDD inside the block.
 
 The outline, signal pins, supply ring and taps below are read from the power
 grid database of run signoff-15, whose later stages do not move them. The
-clocks' insertion delays come from the hand-off of run signoff-15. Other
+clocks' insertion delays come from the hand-off of run signoff-17. Other
 figures name the run they come from. Port names, modes and register contents
 are defined in the interface document, and the design in the specification.
 
@@ -238,7 +238,7 @@ sources. Every crossing between them passes a synchronizer inside the block.
 The periods are those at which the block is signed off, with 0.25 ns of setup
 and 0.05 ns of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-15)
+.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-17)
    :header-rows: 1
    :widths: 12 14 12 20 20 22
 
@@ -251,7 +251,7 @@ and 0.05 ns of hold uncertainty and 5% on-chip variation.
    * - ``clk``
      - 7.518 ns
      - 40 ns
-     - 3.18 to 4.42
+     - 3.18 to 4.43
      - 2.07 to 2.82
      - 1.46 to 1.94
    * - ``reg_clk``
@@ -277,7 +277,7 @@ The insertion delays are the least and greatest network latency from the
 clock port to a register clock pin, read by ``report_clock_latency`` on the
 final database with the corner's extraction, and ``make handoff`` writes them
 beside each timing model (``LEVEL_CORNER_latency.txt``). The top's files of
-run signoff-15 list none of the lanes' clock pins, so the top's ``clk`` row
+run signoff-17 list none of the lanes' clock pins, so the top's ``clk`` row
 runs from its earliest register, one of ``lane_test_data``, to its latest, in
 ``u_res_output``. It does not give the lanes' pin arrival, which is discussed
 under Open items. The lanes' own registers lie behind their pins by the lane
@@ -509,15 +509,15 @@ run. The figures in this document come from the run that each names, and are
 replaced by those of the release run when its views are handed off.
 
 The clock trunk to the lanes' clock pins is meant to be twice the default
-width throughout, but 14 of its 28 nets keep a default-width segment next to a
-pin in run signoff-15 (specification, "Clock trees"). The trunk's
+width throughout, but 10 of its 28 nets keep a default-width segment next to a
+pin in run signoff-17 (specification, "Clock trees"). The trunk's
 electromigration and derating figures are those of the layout as routed.
 
 The top's timing models do not give the top's own registers in the maximum
-clock tree path of ``clk``. Those of run signoff-15 give a maximum of 2.193 ns
-at slow, 1.410 ns at typical and 0.975 ns at fast for a rising clock, the
-lanes' pin arrival, where the database reads 4.42, 2.82 and 1.94 ns. Their
-minimum of 3.344, 2.182 and 1.532 ns lies above the maximum at every corner,
+clock tree path of ``clk``. Those of run signoff-17 give a maximum of 2.194 ns
+at slow, 1.411 ns at typical and 0.976 ns at fast for a rising clock, the
+lanes' pin arrival, where the database reads 4.43, 2.82 and 1.94 ns. Their
+minimum of 3.346, 2.182 and 1.532 ns lies above the maximum at every corner,
 as in the models of run signoff-8, while those of signoff-9 were in order. Why
 has not been found, so the chip's clock tree is balanced to the insertion
 delays above, not to the models' clock tree paths.

@@ -1300,15 +1300,18 @@ pin stay narrow, because the pin is 0.2 um wide inside the lane's blockage, and
 so do paths beside a supply via or another net's wire. The stage lists every
 path that it widened or left, with the shape that stopped it.
 
-Ahead of the final stage, the ECO tries to widen on its own route each
-narrowed path that only other signal nets' wires stand near, and routes those
-nets again around the held trunk, each widened shape held by an obstruction
-larger by the difference between the wide and the least spacing. It keeps the
-result only if the route has no marker and no rerouted net comes nearer than
-the wide spacing to a wide shape of the trunk, and otherwise the ECO's route
-stands. The router does not keep that spacing to the obstructions, and in run
-signoff-16c a rerouted net stayed 0.235 um from a Metal2 segment that the
-router had laid at the rule's width, so the ECO's route stood.
+Ahead of the final stage, the ECO widens on its own route each narrowed path
+that only other signal nets' wires stand near, and routes those nets again
+around the held trunk, each widened shape held by an obstruction larger by the
+difference between the wide and the least spacing. The router keeps only the
+least spacing to an obstruction, so a rerouted net can still end up nearer
+than the wide spacing to a wide shape of the trunk. The path of that shape
+then takes the default width, whether the ECO widened it or the router laid it
+wide. The result is kept only if the route has no marker and no rerouted net
+stays too near, and otherwise the ECO's route stands. In run signoff-17 the
+ECO widened 8 paths beside 8 rerouted nets and gave two paths of
+``clock_trunk_12_net`` the default width beside ``net5814``, and 10 of the 28
+trunk nets kept a default-width segment.
 
 The two structures are aligned by two delay lines of ``sg13g2_buf_8`` beside
 the port, one ahead of the top's root buffer and one ahead of the trunk. Only

@@ -1013,6 +1013,28 @@ area after placement, and utilization counts cells and macros over the core.
      - the layout of signoff-15; 14 of 28 trunk nets narrow
      - 504,035
      - signoff-16
+   * - signoff-17a
+     - mrm_lane
+     - lane-45's layout, 42fe545
+     - sign-off with the release bars, 6 threads
+     - +0.244
+     - 0
+     - +0.028
+     - -
+     - none; SIGNOFF PASS
+     - 333,951
+     - signoff-17
+   * - signoff-17b
+     - mrm_top
+     - 42fe545 on signoff-15's route
+     - the trunk step giving paths laid wide the default width beside a rerouted net, 8 threads
+     - +0.566
+     - 0
+     - +0.064
+     - 691
+     - none; SIGNOFF PASS with the release bars, figures recorded; 10 of 28 trunk nets narrow
+     - 504,035
+     - signoff-17
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -1039,4 +1061,5 @@ routes, and the router's markers beside a trunk), and
 `signoff-13 <signoff-13.rst>`_ (the release run from an empty build, trunk-1 and the trunk's widening), and
 `signoff-14 <signoff-14.rst>`_ (the mended RTL and reachable taps, with the top's clock regions out of balance after routing), and
 `signoff-15 <signoff-15.rst>`_ (the top on lane-45, with its clock regions set level on the extraction), and
-`signoff-16 <signoff-16.rst>`_ (the clock trunk's neighbours routed again in the ECO, trunk-3 to trunk-6).
+`signoff-16 <signoff-16.rst>`_ (the clock trunk's neighbours routed again in the ECO, trunk-3 to trunk-6),
+and `signoff-17 <signoff-17.rst>`_ (trunk paths laid wide by the router narrowed beside a rerouted net, trunk-7).

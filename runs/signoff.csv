@@ -31,11 +31,11 @@ mrm_top,die_area_um2,8.06846e+06
 mrm_top,die_aspect,1.40042
 mrm_top,excepted_endpoints,9130
 mrm_top,exceptions,17
-mrm_top,hold_slack_ns,0.064452
+mrm_top,hold_slack_ns,0.064451
 mrm_top,max_delays_ns,47.518
 mrm_top,period_ns,7.518
 mrm_top,power_mw,212.677
-mrm_top,setup_slack_ns,0.565808
+mrm_top,setup_slack_ns,0.5657
 mrm_top,synth_cells,18990
 mrm_top,timed_endpoints,40741
-mrm_top,wire_length_um,2.41599e+06
+mrm_top,wire_length_um,2.41604e+06
