@@ -16,12 +16,14 @@ module lane_ingest (
   output logic [10:0]  test_position,
   output logic         test_pending,
   output logic         test_completing,
+  output logic         test_frame_start,
   output logic         test_band_first,
   output logic [63:0]  test_word,
   output logic         test_idle,
   output logic [10:0]  ref_position,
   output logic         ref_pending,
   output logic         ref_completing,
+  output logic         ref_frame_start,
   output logic [255:0] ref_words,
   output logic         ref_idle
 );
@@ -68,6 +70,7 @@ module lane_ingest (
 
   assign test_take = test_valid && !restart;
   assign test_completing = test_take && !test_sof && test_beats == 2'd3;
+  assign test_frame_start = test_take && test_sof;
   assign test_band_start = test_position[6:0] == 7'd0;
   assign test_last_word = test_position[6:0] == 7'd127;
 
@@ -142,6 +145,7 @@ module lane_ingest (
 
   assign ref_take = ref_valid && !restart;
   assign ref_completing = ref_take && !ref_sof && ref_beats == 2'd3;
+  assign ref_frame_start = ref_take && ref_sof;
   assign ref_band_start = ref_position[6:0] == 7'd0;
   assign ref_keep_pending = !restart && (ref_band_start || !(ref_take && ref_sof));
 

@@ -6,11 +6,13 @@ module lane_sched (
   input  logic [10:0] test_position,
   input  logic        test_pending,
   input  logic        test_completing,
+  input  logic        test_frame_start,
   input  logic        test_band_first,
   input  logic        test_idle,
   input  logic [10:0] ref_position,
   input  logic        ref_pending,
   input  logic        ref_completing,
+  input  logic        ref_frame_start,
   input  logic        ref_idle,
   output logic        write_slot,
   output logic        ref_window_allowed,
@@ -142,8 +144,38 @@ module lane_sched (
     end
   end
 
+  // a test start of frame makes the reference words that the previous frame left in its band and after count as
+  // unwritten, until the reference frame starts too. a reference start of frame that comes first pairs with the
+  // next test start of frame, and a restart clears both
+  logic       ref_frame_early;
+  logic       ref_frame_due;
+  logic [3:0] ref_frame_band;
+  logic       in_frame_gap;
+
+  assign in_frame_gap = ref_frame_due && !ahead_of({ref_frame_band, 7'd0}, stats_key);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_frame_early <= 1'b0;
+      ref_frame_due <= 1'b0;
+      ref_frame_band <= '0;
+    end else if (restart) begin
+      ref_frame_early <= 1'b0;
+      ref_frame_due <= 1'b0;
+    end else if (ref_frame_start) begin
+      ref_frame_early <= !ref_frame_due && !test_frame_start;
+      ref_frame_due <= 1'b0;
+    end else if (test_frame_start) begin
+      ref_frame_early <= 1'b0;
+      ref_frame_due <= !ref_frame_early;
+      if (!ref_frame_due) begin
+        ref_frame_band <= test_position[10:7];
+      end
+    end
+  end
+
   // every reference word completed so far is written by the end of slot 0
-  assign underrun = stats_issue && (!ahead_of(ref_position, stats_key) || in_gap);
+  assign underrun = stats_issue && (!ahead_of(ref_position, stats_key) || in_gap || in_frame_gap);
   assign first_underrun = underrun && (stats_start || !underrun_found[stats_half]);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -58,12 +58,14 @@ module mrm_lane (
   logic [10:0]  test_position;
   logic         test_pending;
   logic         test_completing;
+  logic         test_frame_start;
   logic         test_band_first;
   logic [63:0]  test_word;
   logic         test_idle;
   logic [10:0]  ref_position;
   logic         ref_pending;
   logic         ref_completing;
+  logic         ref_frame_start;
   logic [255:0] ref_words;
   logic         ref_idle;
 
@@ -85,12 +87,14 @@ module mrm_lane (
     .test_position(test_position),
     .test_pending(test_pending),
     .test_completing(test_completing),
+    .test_frame_start(test_frame_start),
     .test_band_first(test_band_first),
     .test_word(test_word),
     .test_idle(test_idle),
     .ref_position(ref_position),
     .ref_pending(ref_pending),
     .ref_completing(ref_completing),
+    .ref_frame_start(ref_frame_start),
     .ref_words(ref_words),
     .ref_idle(ref_idle)
   );
@@ -121,11 +125,13 @@ module mrm_lane (
     .test_position(test_position),
     .test_pending(test_pending),
     .test_completing(test_completing),
+    .test_frame_start(test_frame_start),
     .test_band_first(test_band_first),
     .test_idle(test_idle),
     .ref_position(ref_position),
     .ref_pending(ref_pending),
     .ref_completing(ref_completing),
+    .ref_frame_start(ref_frame_start),
     .ref_idle(ref_idle),
     .write_slot(write_slot),
     .ref_window_allowed(ref_window_allowed),

@@ -119,8 +119,8 @@ module top_input (
       end
 
       // tready is registered from enable, so beats are still taken for two edges after enable falls. they
-      // pass under the lock, which is dropped once no taken beat is left
-      if (!enable && !ref_taken) begin
+      // pass under the lock, which is dropped only once tready is low and no further beat can be taken
+      if (!enable && !ref_tready) begin
         ref_locked <= 1'b0;
       end else begin
         ref_locked <= ref_locked | ref_pass;
