@@ -259,7 +259,11 @@ cannot be stalled. A line is 128 beats and the block counts them, so the test
 stream has no line marker. ``test_sof`` is high with the first beat of a frame,
 which is beat 0 of line 0. A frame is a whole number of bands of four lines. A
 start of frame in the middle of a band discards that partial band, and no
-residuals are sent for it.
+residuals are sent for it. Reference words that an earlier frame wrote in the
+band of a start of frame, or in a later band, count as not written until the
+reference frame starts with its ``ref_tuser`` beat, which may also come before
+the ``test_sof`` beat. A reference for the new frame that arrives too late is
+therefore an underrun from tile 0.
 
 .. list-table:: Pixels of test beat c of a line (lane l = 0 to 3)
    :header-rows: 1
@@ -738,9 +742,10 @@ Requests that meet
      - the order is free, so pixels and tiles computed around the write may use
        either value
    * - CTRL.enable is written 0 while frames run
-     - test beats are discarded and ``ref_tready`` falls. Complete bands are
-       still processed and their words sent. A partial band is discarded at the
-       next re-arm.
+     - test beats are discarded and ``ref_tready`` falls. Every reference beat
+       taken until ``ref_tready`` is low, with or without a cycle between the
+       handshakes, is processed. Complete bands are still processed and their
+       words sent. A partial band is discarded at the next re-arm.
    * - CTRL.enable is written 1 while it is 1
      - no effect
    * - CTRL is written during a BIST run

@@ -699,6 +699,13 @@ that lane from the tile of the first underrun to the end of the band carries
 pulses once per band with an underrun, which sets the lane's STATUS bit and
 counts in UNDERRUN_COUNT.
 
+A test start of frame opens a wait for the reference frame. Until the
+reference stream's ``ref_tuser`` beat reaches the lane, every statistics read
+from the start of that band on is an underrun, because the words there may be
+an earlier frame's. A ``ref_tuser`` beat that reaches the lane first is paired
+with the next test start of frame, which then opens no wait, and a re-arm clears
+both. Within the trail bound the wait ends long before the band's first read.
+
 Marking from the first affected tile is always in time. The apply read of a word
 comes 97 - 8i cycles after its statistics read, at least 73 cycles in every lane,
 and the last statistics read of a tile comes at least 45 cycles before the first
