@@ -358,15 +358,26 @@ module mrm_tb;
   realtime first_res_time;
   realtime last_res_time;
 
-  // first underrun tile of each lane in one band of the case, TILES_PER_BAND for none
+  // first underrun tile of each lane in a run of bands of the case, the same in every band of the run,
+  // TILES_PER_BAND for none
   int underrun_band;
+  int underrun_bands;
   int underrun_tile [4];
 
-  task automatic expect_underrun(input int band, input int tile);
+  task automatic expect_underruns(input int band, input int bands, input int tile);
     underrun_band = band;
+    underrun_bands = bands;
     for (int lane = 0; lane < 4; lane++)
       underrun_tile[lane] = tile;
   endtask
+
+  task automatic expect_underrun(input int band, input int tile);
+    expect_underruns(band, 1, tile);
+  endtask
+
+  function automatic bit in_underrun_bands(input int word);
+    return word / WORDS_PER_BAND >= underrun_band && word / WORDS_PER_BAND < underrun_band + underrun_bands;
+  endfunction
 
   // the references stop for good before this beat of the band, so a gap above line 3 leaves every
   // line-3 word missing, tile 0's among them
@@ -379,7 +390,7 @@ module mrm_tb;
   endfunction
 
   function automatic bit lane_underran(input int word, input int lane);
-    return word / WORDS_PER_BAND == underrun_band && (word % WORDS_PER_BAND) / WORDS_PER_TILE >= underrun_tile[lane];
+    return in_underrun_bands(word) && (word % WORDS_PER_BAND) / WORDS_PER_TILE >= underrun_tile[lane];
   endfunction
 
   function automatic bit underrun_marked(input int word);
@@ -430,7 +441,7 @@ module mrm_tb;
     if (res_sof !== expected[82] || res_sob !== expected[81])
       fail($sformatf("residual word %0d: sof/sob %b%b, expected %b%b", res_next, res_sof, res_sob, expected[82], expected[81]));
     seen_bad[res_next] = res_bad;
-    if (res_next / WORDS_PER_BAND == underrun_band) begin
+    if (in_underrun_bands(res_next)) begin
       check_underrun_word(expected, in_band);
     end else if (expect_bad) begin
       if (!res_bad)
@@ -485,7 +496,7 @@ module mrm_tb;
 
   // an event from a lane's underrun tiles, which were computed from old memory contents
   function automatic bit underrun_event(input logic [31:0] data);
-    return data[30] && cand_next < cand_end && event_word[cand_next] / WORDS_PER_BAND == underrun_band
+    return data[30] && cand_next < cand_end && in_underrun_bands(event_word[cand_next])
            && int'(data[7:4]) >= underrun_tile[data[9:8]];
   endfunction
 
@@ -514,7 +525,7 @@ module mrm_tb;
     end
     expected = cand_memory[cand_next];
     bad = band_was_bad(cand_next);
-    underrun = event_word[cand_next] / WORDS_PER_BAND == underrun_band;
+    underrun = in_underrun_bands(event_word[cand_next]);
     dropped = band_missing > 255 ? 255 : band_missing;
     if (data[31:29] !== {1'b1, bad, expected[29]} || data[28:17] !== 12'd0 || data[8:0] !== expected[8:0])
       fail($sformatf("candidate %0d: close word %h, expected %h with bad %b", cand_next, data, expected[31:0], bad));
@@ -694,6 +705,7 @@ module mrm_tb;
   longint reference_ready_cycle;
   longint reference_ready_rise_cycle;
   longint reference_taken_cycle;
+  longint reference_taken_at [MAX_BEATS];
 
   task automatic wait_quiet(input int cycles);
     @(negedge clk);
@@ -725,8 +737,10 @@ module mrm_tb;
       if (!reference_ready_before)
         reference_ready_rise_cycle = cycle;
     end
-    if (ref_tvalid && ref_tready)
+    if (ref_tvalid && ref_tready) begin
       reference_taken_cycle = cycle;
+      reference_taken_at[(ref_sent - 1) % MAX_BEATS] = cycle;
+    end
     reference_ready_before = ref_tready;
     if (reg_req || reg_ack)
       last_access_cycle = cycle;
@@ -1586,7 +1600,7 @@ module mrm_tb;
     check_clean(bands_per_frame, -1);
   endtask
 
-  // underrun bits and count of the lanes expected to underrun in one band, cleared afterwards
+  // underrun bits and count of the lanes expected to underrun in each band of the run, cleared afterwards
   task automatic check_underrun_registers(input string name);
     int lanes;
     int count;
@@ -1596,7 +1610,7 @@ module mrm_tb;
     for (int lane = 0; lane < 4; lane++)
       if (underrun_tile[lane] < TILES_PER_BAND) begin
         lanes |= 1 << lane;
-        count++;
+        count += underrun_bands;
       end
     read_field(REG_STATUS, 32'hF, value);
     if (value != lanes)
@@ -1793,6 +1807,14 @@ module mrm_tb;
     check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd5, "rearm_underrun: BAND_COUNT");
   endtask
 
+  // the streams start in one seventh of the reg_clk period, which is wider than any gap between the
+  // phases of eight successive clk edges
+  task automatic wait_reg_clk_phase(input int phase);
+    while ($realtime - reg_clk_rise_time < phase * reg_clk_period / 7.0
+           || $realtime - reg_clk_rise_time >= (phase + 1) * reg_clk_period / 7.0)
+      @(negedge clk);
+  endtask
+
   // CTRL.enable written 0 from stream time write_at while the band's trailing references arrive.
   // landed tells where the band's last reference beat met the edge E that performed the write: 0 at E,
   // 1 at E + 1, negative before E, and over 1 where ref_tready had fallen first
@@ -1810,11 +1832,7 @@ module mrm_tb;
     expect_underrun(0, TILES_PER_BAND);
     res_received = 0;
 
-    // the streams start in one seventh of the reg_clk period, which is wider than any gap between the
-    // phases of eight successive clk edges
-    while ($realtime - reg_clk_rise_time < phase * reg_clk_period / 7.0
-           || $realtime - reg_clk_rise_time >= (phase + 1) * reg_clk_period / 7.0)
-      @(negedge clk);
+    wait_reg_clk_phase(phase);
     start_streams(0, BEATS_PER_BAND, 0, 0, BEATS_PER_BAND, DISABLE_TRAIL);
     while (stream_time < write_at)
       @(negedge clk);
@@ -1874,6 +1892,155 @@ module mrm_tb;
     // one well before it, which refuses the band's last 24 or so beats
     arm();
     disable_pass(write_at - 24, 0, landed);
+  endtask
+
+  // CTRL.enable written 0 while the trailing references of band 0 of frame 1 arrive, with ref_tvalid low
+  // for one cycle before beat BUBBLE_BEAT, the last beat of word column 23 of line 3 (tile 11). landed
+  // tells where that bubble met the edge E after which the core's enable is 0, and placed is set when it
+  // met E exactly, with beat BUBBLE_BEAT - 1 taken at E - 1 and beat BUBBLE_BEAT at E + 1
+  localparam int BUBBLE_TRAIL = 60;
+  localparam int BUBBLE_BEAT = 3 * BEATS_PER_LINE + 95;
+
+  function automatic string edge_offset(input int offset);
+    return offset < 0 ? $sformatf("E - %0d", -offset) : $sformatf("E + %0d", offset);
+  endfunction
+
+  task automatic bubble_pass(input int write_at, input int phase, output int landed, output bit placed);
+    logic [31:0] unused;
+    bit done;
+    int taken;
+    int errors_before;
+    longint edge_cycle;
+    string beat;
+    errors_before = errors;
+    expect_nothing();
+    expect_bands(1, 0, 1);
+    expect_underrun(bands_per_frame, TILES_PER_BAND);
+    res_received = 0;
+    reference_gap_at[0] = BUBBLE_BEAT;
+    reference_gap_length[0] = 1;
+    wait_reg_clk_phase(phase);
+    start_streams(beats_per_frame, BEATS_PER_BAND, 0, beats_per_frame, BEATS_PER_BAND, BUBBLE_TRAIL);
+    while (stream_time < write_at)
+      @(negedge clk);
+    reg_access(1'b1, REG_CTRL, 32'd0, 1'b1, unused, done);
+    armed = 1'b0;
+    stop_streams();
+    clear_gaps();
+
+    // ref_tready is last high at edge E + 1. a write too early for the bubble counts as landing it after E
+    taken = ref_sent;
+    edge_cycle = reference_ready_cycle - 1;
+    if (taken < BUBBLE_BEAT)
+      landed = BUBBLE_BEAT + 2 - taken;
+    else
+      landed = int'(reference_taken_at[BUBBLE_BEAT - 1] + 1 - edge_cycle);
+    placed = landed == 0 && taken == BUBBLE_BEAT + 1 && reference_taken_at[BUBBLE_BEAT] == edge_cycle + 1;
+    beat = taken > BUBBLE_BEAT ? edge_offset(int'(reference_taken_at[BUBBLE_BEAT] - edge_cycle)) : "never";
+    expect_underrun(bands_per_frame, first_missing_tile(taken));
+    if (res_received != 0)
+      fail("disable_bubble: the band left before its underrun marks were known");
+    $display("disable_bubble: write raised at stream cycle %0d, E at cycle %0d, %0d of %0d reference beats taken, the bubble at %s, beat %0d taken at %s",
+             write_at, edge_cycle, taken, BEATS_PER_BAND, edge_offset(landed), BUBBLE_BEAT, beat);
+    wait_drain();
+    check_underrun_registers("disable_bubble");
+    $display("disable_bubble: pass with the bubble at %s, %0d errors", edge_offset(landed), errors - errors_before);
+  endtask
+
+  task automatic test_disable_bubble();
+    int landed;
+    int write_at;
+    bit placed;
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+
+    // the first write is placed by the usual write latency, and each later one moves one clk cycle toward
+    // the bubble, with the streams started at another phase of reg_clk
+    write_at = BUBBLE_BEAT + BUBBLE_TRAIL - 6;
+    placed = 1'b0;
+    for (int pass = 0; pass < 16 && !placed; pass++) begin
+      arm();
+      bubble_pass(write_at, pass % 7, landed, placed);
+      if (pass == 0)
+        write_at += landed;
+      else if (landed != 0)
+        write_at += landed > 0 ? 1 : -1;
+    end
+    if (!placed)
+      fail($sformatf("disable_bubble: no write placed the bubble at E and beat %0d at E + 1", BUBBLE_BEAT));
+  endtask
+
+  // frame A stops after CUT_BEATS camera and reference beats, in line 3 of band 0. frame B starts in the
+  // same band a few hundred cycles later and sends two bands, with its references reference_delay cycles
+  // behind, so B's band 0 is complete before any of its references arrive. A's reference words must not
+  // count as written for B, so both of B's bands underrun from tile 0 in every lane, band 1 because its
+  // references trail by far more than the bound
+  localparam int CUT_BEATS = 490;
+
+  task automatic cut_frame_pass(input int cut_frame, input int frame, input int cut_delay, input int reference_delay);
+    int errors_before;
+    errors_before = errors;
+    expect_nothing();
+    expect_bands(frame, 0, 2);
+    expect_underruns(frame * bands_per_frame, 2, 0);
+    start_streams(cut_frame * beats_per_frame, CUT_BEATS, 0, cut_frame * beats_per_frame, CUT_BEATS, cut_delay);
+    wait_streams();
+    repeat (300) @(negedge clk);
+
+    start_streams(frame * beats_per_frame, 2 * BEATS_PER_BAND, 0, frame * beats_per_frame, 2 * BEATS_PER_BAND,
+                  reference_delay);
+    wait_streams();
+    if (first_reference_cycle - first_camera_cycle <= BEATS_PER_BAND)
+      fail($sformatf("cut_frame_late: frame B's references began %0d cycles after its camera, inside band 0",
+                     first_reference_cycle - first_camera_cycle));
+    wait_drain();
+    check_underrun_registers("cut_frame_late");
+    $display("cut_frame_late: frame %0d cut after %0d beats with its references %0d cycles behind, frame %0d with its references %0d cycles behind, %0d errors",
+             cut_frame, CUT_BEATS, cut_delay, frame, first_reference_cycle - first_camera_cycle, errors - errors_before);
+  endtask
+
+  task automatic test_cut_frame_late();
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    arm();
+    cut_frame_pass(0, 1, 0, 560);
+    cut_frame_pass(1, 2, 10, 640);
+    cut_frame_pass(2, 0, 20, 730);
+    cut_frame_pass(0, 1, 30, 900);
+  endtask
+
+  // after a re-arm the camera starts frame 0 and runs into band 1, but its references are sent from beat 1,
+  // so they never bring ref_tuser and are discarded, and band 0 underruns from tile 0 in every lane. a
+  // re-arm between frames then forgets that frame, so the next one, whose references lead the camera, is
+  // exact
+  task automatic test_rearm_pairing();
+    int leads [2];
+    int errors_before;
+    leads = '{30, 56};
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    foreach (leads[index]) begin
+      errors_before = errors;
+      reg_write(REG_CTRL, 32'd0);
+      armed = 1'b0;
+      arm();
+      expect_nothing();
+      expect_bands(0, 0, 1);
+      expect_underrun(0, 0);
+      start_streams(0, BEATS_PER_BAND + 100, 0, 1, BEATS_PER_BAND + 99, 0);
+      wait_streams();
+      wait_drain();
+      check_underrun_registers("rearm_pairing");
+
+      reg_write(REG_CTRL, 32'd0);
+      armed = 1'b0;
+      arm();
+      expect_underrun(-1, TILES_PER_BAND);
+      run_frames(1 + index, 1, leads[index], 0);
+      check_underrun_registers("rearm_pairing");
+      $display("rearm_pairing: frame %0d with its references %0d cycles ahead after a re-arm, %0d errors", 1 + index,
+               leads[index], errors - errors_before);
+    end
   endtask
 
   // idle tests
@@ -2317,6 +2484,7 @@ module mrm_tb;
     allow_bad = 1'b0;
     expect_bad = 1'b0;
     underrun_band = -1;
+    underrun_bands = 1;
     skip_after = MAX_BEATS;
     tlast_flip_a = -1;
     tlast_flip_b = -1;
@@ -2363,6 +2531,9 @@ module mrm_tb;
       "reset_access": test_reset_access();
       "rearm_underrun": test_rearm_underrun();
       "disable_trail": test_disable_trail();
+      "disable_bubble": test_disable_bubble();
+      "cut_frame_late": test_cut_frame_late();
+      "rearm_pairing": test_rearm_pairing();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -2394,6 +2565,7 @@ module mrm_tb;
     allow_bad = 1'b0;
     expect_bad = 1'b0;
     underrun_band = -1;
+    underrun_bands = 1;
     band_marked = 1'b0;
     marked_bands = 0;
     res_received = 0;
