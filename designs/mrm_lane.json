@@ -49,8 +49,8 @@
       "+test=bist,idle_bist",
       "+test=bist_rules",
       "+test=reset_access",
-      "+test=rearm_underrun",
-      "+test=disable_trail"
+      "+test=rearm_underrun,cut_frame_late,rearm_pairing",
+      "+test=disable_trail,disable_bubble"
     ]
   },
   "spec": "doc/spec.rst",
