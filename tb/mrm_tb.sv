@@ -1067,8 +1067,10 @@ module mrm_tb;
 
   // common steps
   // a netlist that starts with a synchronised reset already low sees no falling edge on it, so the
-  // second pulse is the one that resets registers behind closed clock gates
+  // second pulse is the one that resets registers behind closed clock gates. the design's own assertions
+  // are off until then, because its registers start at random values
   task automatic power_on();
+    $assertoff;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1087,6 +1089,7 @@ module mrm_tb;
       repeat (3) @(negedge tck);
     end
     repeat (10) @(negedge clk);
+    $asserton;
     checking = 1'b1;
   endtask
 
