@@ -1068,9 +1068,12 @@ module mrm_tb;
   // common steps
   // a netlist that starts with a synchronised reset already low sees no falling edge on it, so the
   // second pulse is the one that resets registers behind closed clock gates. the design's own assertions
-  // are off until then, because its registers start at random values
+  // are off until then, because its registers start at random values. Icarus has no assertion control,
+  // and its runs are of netlists, which hold no assertion
   task automatic power_on();
+`ifdef VERILATOR
     $assertoff;
+`endif
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1089,7 +1092,9 @@ module mrm_tb;
       repeat (3) @(negedge tck);
     end
     repeat (10) @(negedge clk);
+`ifdef VERILATOR
     $asserton;
+`endif
     checking = 1'b1;
   endtask
 
@@ -1939,7 +1944,10 @@ module mrm_tb;
     else
       landed = int'(reference_taken_at[BUBBLE_BEAT - 1] + 1 - edge_cycle);
     placed = landed == 0 && taken == BUBBLE_BEAT + 1 && reference_taken_at[BUBBLE_BEAT] == edge_cycle + 1;
-    beat = taken > BUBBLE_BEAT ? edge_offset(int'(reference_taken_at[BUBBLE_BEAT] - edge_cycle)) : "never";
+    if (taken > BUBBLE_BEAT)
+      beat = edge_offset(int'(reference_taken_at[BUBBLE_BEAT] - edge_cycle));
+    else
+      beat = "never";
     expect_underrun(bands_per_frame, first_missing_tile(taken));
     if (res_received != 0)
       fail("disable_bubble: the band left before its underrun marks were known");
