@@ -327,9 +327,10 @@ record closure-1). Each names the run or check that shows it fixed.
        the wide-metal spacing to every other shape (specification, "Clock
        trees"). Paths into the lanes' 0.2 um clock pins, beside supply vias
        or beside other nets' wires stay narrow.
-     - ``scripts/clock_trunk.tcl``: 10 of 28 trunk nets narrow at pins in
-       run signoff-17, with the top's DRC and LVS clean (13 in the release
-       run signoff-13, 14 in signoff-15, 27 in signoff-12)
+     - ``scripts/clock_trunk.tcl``: 8 of 28 trunk nets narrow at pins in
+       run signoff-18, with the top's DRC and LVS clean (13 in the release
+       run signoff-13, 14 in signoff-15, 10 in signoff-17, 27 in
+       signoff-12)
    * - C9
      - Idle power was 37.9% of full load against 15%, because the read
        registers, the lanes' ungated registers and the top's trees stay

@@ -10,8 +10,8 @@ three asynchronous clocks and one reset for each clock. The SRAMs' array supply
 is joined to VDD inside the block.
 
 The outline, signal pins, supply ring and taps below are read from the power
-grid database of run signoff-15, whose later stages do not move them. The
-clocks' insertion delays come from the hand-off of run signoff-17. Other
+grid database of run signoff-18, whose later stages do not move them. The
+clocks' insertion delays come from the hand-off of run signoff-18. Other
 figures name the run they come from. Port names, modes and register contents
 are defined in the interface document, and the design in the specification.
 
@@ -19,12 +19,12 @@ are defined in the interface document, and the design in the specification.
 Outline and pins
 ================
 
-The die of ``mrm_top`` is 3,361.44 x 2,400.30 um with its origin at the lower
-left corner, and its core runs from (20.16, 22.68) to (3,341.28, 2,377.62) um.
+The die of ``mrm_top`` is 3,371.04 x 2,407.86 um with its origin at the lower
+left corner, and its core runs from (20.16, 22.68) to (3,350.88, 2,385.18) um.
 The margin between die and core holds the supply ring. The north edge has no
 signal pin.
 
-.. list-table:: Signal pins (run signoff-15)
+.. list-table:: Signal pins (run signoff-18)
    :header-rows: 1
    :widths: 10 10 8 26 46
 
@@ -36,7 +36,7 @@ signal pin.
    * - west
      - Metal3
      - 328
-     - y 956.76 to 1,368.78
+     - y 964.32 to 1,376.34
      - ``clk``, ``rst_n``, ``test_valid``, ``test_sof``, ``test_data``,
        ``ref_tvalid``, ``ref_tready``, ``ref_tdata``, ``ref_tlast``,
        ``ref_tuser``
@@ -48,7 +48,7 @@ signal pin.
    * - south
      - Metal4
      - 134
-     - x 20.64 to 2,596.80
+     - x 20.64 to 2,601.12
      - ``reg_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -58,7 +58,7 @@ by the abstract.
 
 The block routes its signals on Metal1 to TopMetal2, the kit's highest layer,
 and its abstract blocks every routing layer from Metal1 to TopMetal2 over the
-rectangle (0, 0) to (3,361.44, 2,400.30) um. No chip net may therefore cross
+rectangle (0, 0) to (3,371.04, 2,407.86) um. No chip net may therefore cross
 the block on any layer, and chip nets reach it only at its pins and supply
 taps.
 
@@ -86,7 +86,7 @@ gaps divide the VDD ring's north side into four pieces and its south side into
 three, which are joined through the TopMetal1 straps and the ring's TopMetal1
 sides. The VDD ring has no vias to TopMetal1 under a gap.
 
-.. list-table:: Core ring (run signoff-15)
+.. list-table:: Core ring (run signoff-18)
    :header-rows: 1
    :widths: 10 10 14 42 24
 
@@ -98,46 +98,46 @@ sides. The VDD ring has no vias to TopMetal1 under a gap.
    * - VDD
      - south
      - TopMetal2
-     - 0.16 to 1,137.53, 1,163.53 to 2,257.91, 2,283.91 to 3,361.28
+     - 0.16 to 1,140.73, 1,166.73 to 2,264.31, 2,290.31 to 3,370.88
      - 1.18 to 9.68
    * - VDD
      - north
      - TopMetal2
-     - 0.16 to 857.44, 883.44 to 1,697.72, 1,723.72 to 2,538.00,
-       2,564.00 to 3,361.28
-     - 2,390.62 to 2,399.12
+     - 0.16 to 859.84, 885.84 to 1,702.52, 1,728.52 to 2,545.20,
+       2,571.20 to 3,370.88
+     - 2,398.18 to 2,406.68
    * - VDD
      - west
      - TopMetal1
      - 0.16 to 8.66
-     - 1.18 to 2,399.12
+     - 1.18 to 2,406.68
    * - VDD
      - east
      - TopMetal1
-     - 3,352.78 to 3,361.28
-     - 1.18 to 2,399.12
+     - 3,362.38 to 3,370.88
+     - 1.18 to 2,406.68
    * - VSS
      - south
      - TopMetal2
-     - 10.66 to 3,350.78
+     - 10.66 to 3,360.38
      - 11.68 to 20.18
    * - VSS
      - north
      - TopMetal2
-     - 10.66 to 3,350.78
-     - 2,380.12 to 2,388.62
+     - 10.66 to 3,360.38
+     - 2,387.68 to 2,396.18
    * - VSS
      - west
      - TopMetal1
      - 10.66 to 19.16
-     - 11.68 to 2,388.62
+     - 11.68 to 2,396.18
    * - VSS
      - east
      - TopMetal1
-     - 3,342.28 to 3,350.78
-     - 11.68 to 2,388.62
+     - 3,351.88 to 3,360.38
+     - 11.68 to 2,396.18
 
-.. list-table:: Supply taps on TopMetal2 (run signoff-15)
+.. list-table:: Supply taps on TopMetal2 (run signoff-18)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -147,19 +147,19 @@ sides. The VDD ring has no vias to TopMetal1 under a gap.
      - y (um)
    * - VDD
      - north
-     - 800.44 to 820.44, 1,640.72 to 1,660.72, 2,481.00 to 2,501.00
-     - 2,390.62 to 2,400.30
+     - 802.84 to 822.84, 1,645.52 to 1,665.52, 2,488.20 to 2,508.20
+     - 2,398.18 to 2,407.86
    * - VDD
      - south
-     - 1,080.53 to 1,100.53, 2,200.91 to 2,220.91
+     - 1,083.73 to 1,103.73, 2,207.31 to 2,227.31
      - 0.00 to 9.68
    * - VSS
      - north
-     - 860.44 to 880.44, 1,700.72 to 1,720.72, 2,541.00 to 2,561.00
-     - 2,380.12 to 2,400.30
+     - 862.84 to 882.84, 1,705.52 to 1,725.52, 2,548.20 to 2,568.20
+     - 2,387.68 to 2,407.86
    * - VSS
      - south
-     - 1,140.53 to 1,160.53, 2,260.91 to 2,280.91
+     - 1,143.73 to 1,163.73, 2,267.31 to 2,287.31
      - 0.00 to 20.18
 
 The grid's static drop was analysed with current entering at all five taps of
@@ -238,7 +238,7 @@ sources. Every crossing between them passes a synchronizer inside the block.
 The periods are those at which the block is signed off, with 0.25 ns of setup
 and 0.05 ns of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-17)
+.. list-table:: Clocks and insertion delays of the final database, rising edges (hand-off of run signoff-18)
    :header-rows: 1
    :widths: 12 14 12 20 20 22
 
@@ -251,15 +251,15 @@ and 0.05 ns of hold uncertainty and 5% on-chip variation.
    * - ``clk``
      - 7.518 ns
      - 40 ns
-     - 3.18 to 4.43
-     - 2.07 to 2.82
-     - 1.46 to 1.94
+     - 2.06 to 4.47
+     - 1.33 to 2.86
+     - 0.92 to 1.99
    * - ``reg_clk``
      - 20 ns
      - 40 ns
-     - 0.83 to 1.02
-     - 0.53 to 0.65
-     - 0.35 to 0.44
+     - 0.72 to 0.93
+     - 0.45 to 0.58
+     - 0.31 to 0.39
    * - ``tck``
      - 100 ns
      - 40 ns
@@ -269,20 +269,19 @@ and 0.05 ns of hold uncertainty and 5% on-chip variation.
    * - lane ``clk``
      - 7.518 ns
      - 40 ns
-     - 1.53 to 2.86
-     - 0.97 to 1.74
-     - 0.65 to 1.15
+     - 1.51 to 2.53
+     - 0.95 to 1.60
+     - 0.64 to 1.10
 
 The insertion delays are the least and greatest network latency from the
 clock port to a register clock pin, read by ``report_clock_latency`` on the
 final database with the corner's extraction, and ``make handoff`` writes them
-beside each timing model (``LEVEL_CORNER_latency.txt``). The top's files of
-run signoff-17 list none of the lanes' clock pins, so the top's ``clk`` row
-runs from its earliest register, one of ``lane_test_data``, to its latest, in
-``u_res_output``. It does not give the lanes' pin arrival, which is discussed
-under Open items. The lanes' own registers lie behind their pins by the lane
-row's figures. ``tdo`` is launched on the falling edge of ``tck``, 0.44 to
-0.48 ns after it at typical. The figures of ``clk`` rest on the SRAM's Liberty
+beside each timing model (``LEVEL_CORNER_latency.txt``). In the top's files of
+run signoff-18 the earliest sink of ``clk`` is the clock pin of ``u_lane0``, so
+the top's ``clk`` row runs from that pin to the top's latest register, in
+``u_res_output``. The lanes' own registers lie behind their pins by the lane
+row's figures. ``tdo`` is launched on the falling edge of ``tck``, 0.45 to
+0.50 ns after it at typical. The figures of ``clk`` rest on the SRAM's Liberty
 model and are estimates.
 
 Resets
@@ -509,15 +508,15 @@ run. The figures in this document come from the run that each names, and are
 replaced by those of the release run when its views are handed off.
 
 The clock trunk to the lanes' clock pins is meant to be twice the default
-width throughout, but 10 of its 28 nets keep a default-width segment next to a
-pin in run signoff-17 (specification, "Clock trees"). The trunk's
+width throughout, but 8 of its 28 nets keep a default-width segment next to a
+pin in run signoff-18 (specification, "Clock trees"). The trunk's
 electromigration and derating figures are those of the layout as routed.
 
-The top's timing models do not give the top's own registers in the maximum
-clock tree path of ``clk``. Those of run signoff-17 give a maximum of 2.194 ns
-at slow, 1.411 ns at typical and 0.976 ns at fast for a rising clock, the
-lanes' pin arrival, where the database reads 4.43, 2.82 and 1.94 ns. Their
-minimum of 3.346, 2.182 and 1.532 ns lies above the maximum at every corner,
-as in the models of run signoff-8, while those of signoff-9 were in order. Why
-has not been found, so the chip's clock tree is balanced to the insertion
-delays above, not to the models' clock tree paths.
+The top's timing models do not give the top's own registers in the clock tree
+path of ``clk``. Those of run signoff-18 give 2.156 to 2.177 ns at slow, 1.391
+to 1.408 ns at typical and 0.967 to 0.981 ns at fast for a rising clock, which
+is the lanes' pin arrival, where the database reads up to 4.47, 2.86 and
+1.99 ns for the top's registers. In the models of runs signoff-8 and
+signoff-17 the minimum lay above the maximum, and why has not been found. The
+chip's clock tree is therefore balanced to the insertion delays above, not to
+the models' clock tree paths.

@@ -1315,10 +1315,10 @@ least spacing to an obstruction, so a rerouted net can still end up nearer
 than the wide spacing to a wide shape of the trunk. The path of that shape
 then takes the default width, whether the ECO widened it or the router laid it
 wide. The result is kept only if the route has no marker and no rerouted net
-stays too near, and otherwise the ECO's route stands. In run signoff-17 the
-ECO widened 8 paths beside 8 rerouted nets and gave two paths of
-``clock_trunk_12_net`` the default width beside ``net5814``, and 10 of the 28
-trunk nets kept a default-width segment.
+stays too near, and otherwise the ECO's route stands. In run signoff-18 the
+ECO widened 8 paths beside 8 rerouted nets and gave one path of
+``clock_trunk_21_net``, laid wide by the router, the default width beside
+``net6761``, and 8 of the 28 trunk nets kept a default-width segment.
 
 The two structures are aligned by two delay lines of ``sg13g2_buf_8`` beside
 the port, one ahead of the top's root buffer and one ahead of the trunk. Only
@@ -1771,6 +1771,16 @@ with it in the run records.
        select that begins below bit 0, which Verilator reads as wholly out of
        range, so the Yosys-read scheduler failed rearm_underrun with no mutant
        on
+   * - cd022ea
+     - ``top_input`` drops the frame lock only once ``ref_tready`` is low
+       after CTRL.enable falls. ``lane_sched`` counts the reference words from
+       the band of a test start of frame on as unwritten until the reference
+       start of frame that pairs with it (section Underrun)
+     - bench tests disable_bubble and cut_frame_late: a reference beat taken
+       at the edge after enable fell, one edge after an edge without a
+       handshake, was dropped and its tile marked, and after a frame cut short
+       in a band a late reference of the next frame was not marked where the
+       cut frame's reference words stood
 
 The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to
@@ -1778,8 +1788,12 @@ the outlines that the flow derives from them grew slightly: the lane to
 (8.016 mm2), both still at 1.50:1 and 1.40:1 (run signoff-2). The second
 change, with the ports' registers kept apart in synthesis, adds 4,737 um2
 (224,579 um2), and the lane's floorplan of commit 0aea3e1 is 1,490.88 x 994.14
-um (1.482 mm2, 1.50:1; run lane-25). The table below gives the outlines at the
-freeze.
+um (1.482 mm2, 1.50:1; run lane-25). With commit cd022ea the lane has 227,660
+um2 of synthesized cells, 3,600 um2 more than before it, of which its six new
+registers take 294 um2. The rest comes from a mapping that changed across the
+lane, with 230 more ``sg13g2_nand2_2`` cells, for example. The lane's die is then 1,495.20 x 997.92 um (1.492 mm2, 1.50:1) and
+the top's 3,371.04 x 2,407.86 um (8.117 mm2, 1.40:1), run signoff-18. The table
+below gives the outlines at the freeze.
 
 At 53% utilization (standard cells and macros over the core, 35% allowed for
 scan, the clock tree and repair) the outlines are:

@@ -1035,6 +1035,28 @@ area after placement, and utilization counts cells and macros over the core.
      - none; SIGNOFF PASS with the release bars, figures recorded; 10 of 28 trunk nets narrow
      - 504,035
      - signoff-17
+   * - signoff-18a
+     - mrm_lane
+     - cd022ea, from its synthesis
+     - the lane with the frame wait, sign-off with the release bars, 8 threads
+     - +0.246
+     - 0
+     - +0.050
+     - 0
+     - none; SIGNOFF PASS, figures recorded
+     - 337,712
+     - signoff-18
+   * - signoff-18b
+     - mrm_top
+     - cd022ea, from its synthesis
+     - the top on signoff-18a, ECO and trunk step as in signoff-17, 8 threads
+     - +0.613
+     - 0
+     - +0.051
+     - 582
+     - none; SIGNOFF PASS with the release bars, figures recorded; 8 of 28 trunk nets narrow
+     - 499,125
+     - signoff-18
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -1062,4 +1084,5 @@ routes, and the router's markers beside a trunk), and
 `signoff-14 <signoff-14.rst>`_ (the mended RTL and reachable taps, with the top's clock regions out of balance after routing), and
 `signoff-15 <signoff-15.rst>`_ (the top on lane-45, with its clock regions set level on the extraction), and
 `signoff-16 <signoff-16.rst>`_ (the clock trunk's neighbours routed again in the ECO, trunk-3 to trunk-6),
-and `signoff-17 <signoff-17.rst>`_ (trunk paths laid wide by the router narrowed beside a rerouted net, trunk-7).
+and `signoff-17 <signoff-17.rst>`_ (trunk paths laid wide by the router narrowed beside a rerouted net, trunk-7),
+and `signoff-18 <signoff-18.rst>`_ (both levels laid out again for two reference-path defects).
