@@ -25,17 +25,17 @@ mrm_top,bench_idle_start_ns,36469.8
 mrm_top,bench_load_end_ns,33161.9
 mrm_top,bench_load_start_ns,10074.1
 mrm_top,bench_pixels_per_cycle,8
-mrm_top,cell_area_um2,504035
-mrm_top,core_area_um2,7.82104e+06
-mrm_top,die_area_um2,8.06846e+06
-mrm_top,die_aspect,1.40042
-mrm_top,excepted_endpoints,9130
+mrm_top,cell_area_um2,499125
+mrm_top,core_area_um2,7.86883e+06
+mrm_top,die_area_um2,8.11699e+06
+mrm_top,die_aspect,1.40001
+mrm_top,excepted_endpoints,9134
 mrm_top,exceptions,17
-mrm_top,hold_slack_ns,0.064451
+mrm_top,hold_slack_ns,0.051057
 mrm_top,max_delays_ns,47.518
 mrm_top,period_ns,7.518
-mrm_top,power_mw,212.677
-mrm_top,setup_slack_ns,0.5657
-mrm_top,synth_cells,18990
-mrm_top,timed_endpoints,40741
-mrm_top,wire_length_um,2.41604e+06
+mrm_top,power_mw,212.291
+mrm_top,setup_slack_ns,0.613091
+mrm_top,synth_cells,18920
+mrm_top,timed_endpoints,40743
+mrm_top,wire_length_um,2.31175e+06
