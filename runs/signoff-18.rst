@@ -5,15 +5,14 @@ signoff-18: both levels laid out again for two reference-path defects
 Two defects of the reference path needed RTL changes in the top and the lane,
 so both levels were laid out again from their synthesis in one ``make
 signoff`` at eight threads, begun on commit cd022ea. The flow and its settings
-were those of signoff-17. The bench tests came while the top was routed, so the
-lane's sign-off in that run read the bench of commit cd022ea and the top's that
-of commit 98dad24. The lane's
-sign-off, which runs beside the top's flow, and the top's sign-off failed in
-that run for reasons of the bench and of the recorded figures, not of the
-layout (see Sign-off). After the bench was mended, each level's figures were
-recorded with ``--record`` in a run of its own, and a second ``make signoff`` on
-the final commit, whose stages were all up to date, signed both levels off
-with the release bars and ran the project checks and the hand-off again.
+were those of signoff-17. The bench tests came while the top was routed, so
+the lane's sign-off in that run read the bench of commit cd022ea and the top's
+that of commit 98dad24. Both sign-offs and the idle power check failed in that
+run for reasons of the bench and of the recorded figures, not of the layout
+(see Sign-off). After the bench was mended, each level's figures were recorded
+with ``--record`` in a run of its own, and a second ``make signoff`` on commit
+7c973ae, whose stages were all up to date, signed both levels off with the
+release bars and ran the project checks and the hand-off again.
 
 .. image:: pictures/signoff-18_top.png
    :alt: The top after routing: the four lanes, the input stage at the west edge, the solver and packer in the south strip
@@ -104,23 +103,25 @@ third random start value::
     [4000] %Error: lane_apply.sv:273: Assertion failed in mrm_tb.dut.u_u_lane1.u_apply: fit round trip above 24 cycles
 
 The assertion fired at the first clock edge, before the lanes' reset had
-reached their registers: the reset pin is low from the bench's first pulse but
-gives the lane's synchronizer no edge, so its registers keep their random
-values until that clock edge. The same runs had passed in signoff-17, whose
-RTL gave the registers other random start values. The bench now turns the design's
-assertions off until the power-on reset pulses have acted (commit 28498e9),
-and the 24 runs passed on the same netlist. The idle power check then failed
-to compile the bench in Icarus, on a string in a conditional operator and on
-the assertion control, which Icarus lacks, so both were written for it
-(commit fed4298).
+reached their registers. A lane's reset input comes from the top's reset
+synchronizer, whose register can start at 0, so the lane's own synchronizer
+sees no falling edge and keeps its random value until that clock edge. The
+same runs had passed in signoff-17, whose RTL gave the registers other random
+start values. The bench now turns the design's assertions off until the power-on reset pulses have acted (commit 28498e9),
+and the 24 runs passed on the same netlist. In the same run the idle power
+check failed to compile the bench in Icarus, on a string in a conditional
+operator of disable_bubble. Icarus also has no assertion control, so that
+line was rewritten and the control is made for Verilator only (commit
+fed4298). The check then passed on the same layout.
 
 The final ``make signoff`` gave::
 
     SIGNOFF PASS mrm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS mrm_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The project checks passed 23 of 24. The trunk check read 8 of 28 nets with a
-default-width segment::
+The project checks passed 23 of 24, so the run ended with ``failed: checks``
+and nothing else. The trunk check read 8 of 28 nets with a default-width
+segment::
 
     FAIL trunk net clock_trunk_21_net: 1 of 9 segments under 2.0 times the default width, narrowest 0.200 um on Metal2 (default 0.200) at (1375.58, 1378.66)
     clock trunk check: 25 passed, 8 failed
@@ -200,7 +201,9 @@ Results
      - 10 of 28
      - 8 of 28
 
-The hand-off was written again from this layout and its check passed.
+The hand-off was written again from this layout and its check passed::
+
+    handoff-check: all 5 steps passed
 
 Not checked
 ===========
