@@ -36,8 +36,9 @@ check passes.
 
 The RTL is frozen at commit 0ee65c3, with later changes whose reasons are in
 the specification. The lane's die is 1,495.20 x 997.92 um (1.492 mm2, 1.50:1)
-and the top's 3,371.04 x 2,407.86 um (8.117 mm2, 1.40:1), run signoff-18. Later RTL changes need a reason from a report, a review finding or
-a failing test.
+and the top's 3,371.04 x 2,407.86 um (8.117 mm2, 1.40:1), run signoff-18.
+Later RTL changes need a reason from a report, a review finding or a failing
+test.
 
 ## Targets and results
 
