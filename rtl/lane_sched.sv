@@ -148,7 +148,8 @@ module lane_sched (
   // unpaired start of the other stream in its band, and one left in a band that the other stream has passed pairs
   // with nothing, so only one stream has unpaired starts at a time. they are kept in a ring of bands, with a count
   // for each band
-  localparam logic [4:0] PAIR_COUNT_MAX = 5'd31;
+  localparam int PAIR_COUNT_BITS = 16;
+  localparam logic [PAIR_COUNT_BITS-1:0] PAIR_COUNT_FULL = '1;
 
   function automatic logic band_after(input logic [3:0] band, input logic [3:0] other);
     logic [3:0] distance;
@@ -162,26 +163,28 @@ module lane_sched (
   assign test_band = test_position[10:7];
   assign ref_band = ref_position[10:7];
 
-  logic            queue_ref;
-  logic [1:0]      queue_head;
-  logic [2:0]      queue_size;
-  logic [3:0][3:0] queue_band;
-  logic [3:0][4:0] queue_count;
-  logic            drop;
-  logic [1:0]      head;
-  logic [2:0]      size;
-  logic [1:0]      tail;
-  logic [1:0]      free;
-  logic            same_band;
-  logic            head_pair;
-  logic            head_pop;
-  logic            push;
-  logic            push_ref;
-  logic [3:0]      push_band;
-  logic            merge;
-  logic            append;
-  logic            ref_closes_band;
-  logic            test_paired;
+  logic                             queue_ref;
+  logic [1:0]                       queue_head;
+  logic [2:0]                       queue_size;
+  logic [3:0][3:0]                  queue_band;
+  logic [3:0][PAIR_COUNT_BITS-1:0]  queue_count;
+  logic                             drop;
+  logic [1:0]                       head;
+  logic [2:0]                       size;
+  logic [1:0]                       tail;
+  logic [1:0]                       free;
+  logic                             same_band;
+  logic                             head_pair;
+  logic                             head_pop;
+  logic                             push;
+  logic                             push_ref;
+  logic [3:0]                       push_band;
+  logic                             merge;
+  logic                             append;
+  logic                             evict;
+  logic                             ref_closes_band;
+  logic                             test_paired;
+  logic                             ref_start_room;
 
   assign drop = queue_size != 3'd0 && band_after(queue_ref ? test_band : ref_band, queue_band[queue_head]);
   assign head = queue_head + {1'b0, drop};
@@ -221,10 +224,19 @@ module lane_sched (
     end
   end
 
-  assign head_pop = head_pair && queue_count[head] == 5'd1;
+  // a full count is kept for good: the band's test frames then wait rather than pair with the wrong reference.
+  // only the test stream can reach it, because the reference is held short of it
+  assign head_pop = head_pair && queue_count[head] == PAIR_COUNT_BITS'(1);
   assign ref_closes_band = head_pop && !queue_ref;
   assign merge = push && size != 3'd0 && queue_band[tail] == push_band;
-  assign append = push && !merge && size != 3'd4;
+  assign append = push && !merge;
+
+  // a fifth band can only be a test start's, four bands past the oldest, whose reads have long gone by, so the
+  // oldest band gives way
+  assign evict = append && size == 3'd4 && !head_pop;
+
+  assign ref_start_room = !(queue_ref && size != 3'd0 && queue_band[tail] == ref_band
+                            && &queue_count[tail][PAIR_COUNT_BITS-1:4]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,21 +248,21 @@ module lane_sched (
     end else if (restart) begin
       queue_size <= '0;
     end else begin
-      queue_head <= head + {1'b0, head_pop};
-      queue_size <= size - {2'b00, head_pop} + {2'b00, append};
+      queue_head <= head + {1'b0, head_pop} + {1'b0, evict};
+      queue_size <= size - {2'b00, head_pop} + {2'b00, append} - {2'b00, evict};
       if (push) begin
         queue_ref <= push_ref;
       end
       for (int i = 0; i < 4; i++) begin
-        if (head_pair && head == 2'(i)) begin
-          queue_count[i] <= queue_count[i] - 5'd1;
+        if (head_pair && head == 2'(i) && queue_count[i] != PAIR_COUNT_FULL) begin
+          queue_count[i] <= queue_count[i] - PAIR_COUNT_BITS'(1);
         end
-        if (merge && tail == 2'(i) && queue_count[i] != PAIR_COUNT_MAX) begin
-          queue_count[i] <= queue_count[i] + 5'd1;
+        if (merge && tail == 2'(i) && queue_count[i] != PAIR_COUNT_FULL) begin
+          queue_count[i] <= queue_count[i] + PAIR_COUNT_BITS'(1);
         end
         if (append && free == 2'(i)) begin
           queue_band[i] <= push_band;
-          queue_count[i] <= 5'd1;
+          queue_count[i] <= PAIR_COUNT_BITS'(1);
         end
       end
     end
@@ -366,7 +378,31 @@ module lane_sched (
   // reference interlock on the words that accepted beats can still reach
   assign ref_window_allowed = ahead_of(apply_position, interlock_key(ref_position))
                            && ahead_of(apply_position, interlock_key(ref_position + 11'd1))
-                           && ahead_of(apply_position, interlock_key(ref_position + 11'd2));
+                           && ahead_of(apply_position, interlock_key(ref_position + 11'd2))
+                           && ref_start_room;
+
+  // a reference start begins its band again, and beats already in flight can complete its first words before
+  // the stream is held. a rewritten word that the statistics pass has read and the apply pass has not is
+  // dropped, so both passes read the same frame. the pass does not read the word again, and the end of the
+  // words written before the start tells a rewritten word from a new one
+  logic [10:0] rewrite_end;
+  logic [10:0] ref_write_key;
+  logic        ref_write_dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_end <= '0;
+    end else if (restart) begin
+      rewrite_end <= restart_position;
+    end else if (ahead_of(ref_written_position, rewrite_end)) begin
+      rewrite_end <= ref_written_position;
+    end
+  end
+
+  assign ref_write_key = {ref_written_position[10:7], ref_written_position[4:1], ref_written_position[6:5],
+                          ref_written_position[0]};
+  assign ref_write_dropped = ahead_of(rewrite_end, ref_written_position) && ahead_of(stats_position, ref_write_key)
+                          && !ahead_of(apply_position, ref_write_key);
 
   // macro accesses for the next cycle
   logic [7:0] stats_address;
@@ -388,8 +424,8 @@ module lane_sched (
         test_access_enable = test_write;
         test_access_write = test_write;
         test_access_address = test_written;
-        ref_access_enable = ref_write;
-        ref_access_write = ref_write;
+        ref_access_enable = ref_write && !ref_write_dropped;
+        ref_access_write = ref_write && !ref_write_dropped;
         ref_access_address = ref_written;
       end
       2'd0: begin

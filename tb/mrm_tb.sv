@@ -2879,8 +2879,7 @@ module mrm_tb;
 
   // 31 frames of one beat in one band, then a frame of one band there and a frame in the next band, with the
   // references REFERENCE_LEAD cycles ahead, so all 32 reference starts of the band come before its first test
-  // start. the lanes keep 31 starts of a band and lose the 32nd, so the 32nd test start finds none, its frame
-  // never pairs and underruns from tile 0 in every lane, and the last frame is exact
+  // start. the 32nd test start pairs with the 32nd reference start, and both frames are exact
   localparam int BAND_STARTS_MAX = 31;
 
   task automatic start_queue_round(input int round);
@@ -2896,7 +2895,7 @@ module mrm_tb;
     expect_nothing();
     expect_planned(BAND_STARTS_MAX);
     expect_planned(BAND_STARTS_MAX + 1);
-    expect_underrun(band, 0);
+    expect_underrun(-1, TILES_PER_BAND);
     stream_plan(REFERENCE_LEAD, 0);
 
     // reference starts all ahead
