@@ -53,7 +53,7 @@
       "+test=bist_rules,idle_disable,skipped_reference,start_queue_full",
       "+test=reset_access,bist_window",
       "+test=rearm_underrun,cut_frame_late,rearm_pairing,cut_lead_pairing,same_edge_pairing",
-      "+test=disable_trail,disable_bubble,lead_pairing,held_start_late"
+      "+test=disable_trail,disable_bubble,lead_pairing,held_start_late,unpaired_reference_start"
     ]
   },
   "spec": "doc/spec.rst",

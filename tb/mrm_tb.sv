@@ -481,6 +481,36 @@ module mrm_tb;
     return 1'b0;
   endfunction
 
+  // a band of the case whose first marked tile is known only to lie in a range: its unmarked words must be exact,
+  // and its marks must begin at a tile start and run to the band's end. -1 for none
+  int mark_band;
+  int first_marked_tile;
+
+  function automatic bit in_mark_band(input int word);
+    return word / WORDS_PER_BAND == mark_band;
+  endfunction
+
+  task automatic check_mark_word(input logic [82:0] expected, input int in_band);
+    int tile;
+    tile = in_band / WORDS_PER_TILE;
+    if (res_bad) begin
+      if (!band_marked) begin
+        first_marked_tile = tile;
+        if (in_band % WORDS_PER_TILE != 0)
+          fail($sformatf("residual word %0d: first bad mark of the band at band word %0d, not at a tile start", res_next, in_band));
+      end
+      band_marked = 1'b1;
+    end else if (band_marked) begin
+      fail($sformatf("residual word %0d (band word %0d, tile %0d): unmarked after a marked word of the same band", res_next,
+                     in_band, tile));
+    end else begin
+      for (int lane = 0; lane < 4; lane++)
+        if (res_data[20 * lane +: 20] !== expected[20 * lane +: 20])
+          fail($sformatf("residual word %0d (band word %0d, tile %0d): unmarked, lane %0d %h, expected %h", res_next, in_band,
+                         tile, lane, res_data[20 * lane +: 20], expected[20 * lane +: 20]));
+    end
+  endtask
+
   task automatic check_underrun_word(input logic [82:0] expected, input int in_band);
     int tile;
     tile = in_band / WORDS_PER_TILE;
@@ -527,6 +557,8 @@ module mrm_tb;
     seen_bad[res_next] = res_bad;
     if (in_underrun_bands(res_next)) begin
       check_underrun_word(expected, in_band);
+    end else if (in_mark_band(res_next)) begin
+      check_mark_word(expected, in_band);
     end else if (expect_bad) begin
       if (!res_bad)
         fail($sformatf("residual word %0d: not marked bad", res_next));
@@ -575,13 +607,18 @@ module mrm_tb;
   function automatic bit optional_event(input int index);
     // a lane 0 event of a marked word may differ, since its references were missing
     return (allow_bad && seen_bad[event_word[index]] && cand_memory[index][9:8] == 2'd0)
-           || lane_underran(event_word[index], cand_memory[index][9:8]);
+           || lane_underran(event_word[index], cand_memory[index][9:8])
+           || (in_mark_band(event_word[index]) && seen_bad[event_word[index]]);
   endfunction
 
   // an event from a lane's underrun tiles, which were computed from old memory contents
   function automatic bit underrun_event(input logic [31:0] data);
     return data[30] && cand_next < cand_end && in_underrun_bands(event_word[cand_next])
            && int'(data[7:4]) >= underrun_tile[data[9:8]];
+  endfunction
+
+  function automatic bit mark_event(input logic [31:0] data);
+    return data[30] && cand_next < cand_end && in_mark_band(event_word[cand_next]);
   endfunction
 
   function automatic bit band_was_bad(input int index);
@@ -619,7 +656,7 @@ module mrm_tb;
       fail($sformatf("candidate %0d: close word %h, expected %h with bad %b", cand_next, data, expected[31:0], bad));
     if (underrun && data[30] !== underrun_marked(event_word[cand_next]))
       fail($sformatf("candidate %0d: close word %h, underrun bit 30 expected %b", cand_next, data, underrun_marked(event_word[cand_next])));
-    if (!((allow_bad || underrun) && bad) && data[16:9] !== dropped[7:0])
+    if (!((allow_bad || underrun || in_mark_band(event_word[cand_next])) && bad) && data[16:9] !== dropped[7:0])
       fail($sformatf("candidate %0d: close word %h reports %0d drops, %0d events missing", cand_next, data, data[16:9], band_missing));
     missing_total += band_missing;
     band_missing = 0;
@@ -628,7 +665,7 @@ module mrm_tb;
 
   task automatic receive_event(input logic [31:0] data);
     logic [31:0] expected;
-    if ((allow_bad && data[30] && data[9:8] == 2'd0) || underrun_event(data)) begin
+    if ((allow_bad && data[30] && data[9:8] == 2'd0) || underrun_event(data) || mark_event(data)) begin
       wild_received++;
       return;
     end
@@ -2372,21 +2409,15 @@ module mrm_tb;
   // bands underrun from tile 0 in every lane
   localparam int HELD_STOP = 1500;
 
-  task automatic held_start_pass(input int round, input int late_by);
-    int errors_before;
-    longint presented;
-    longint lag;
-    errors_before = errors;
-    lag = 0;
-
-    // held start
+  // CTRL.enable written 0, a ref_tuser beat of band presented and held, and the re-arm that takes it
+  task automatic hold_reference_start(input string name, input int band, output longint presented);
     reg_write(REG_CTRL, 32'd0);
     armed = 1'b0;
     res_received = 0;
     bad_received = 0;
     clear_starts();
     planned = 0;
-    plan_frame(2 * round + 2, 1);
+    plan_frame(band, 1);
     start_streams(0, 0, 0, 0, 1, 0);
     wait (ref_tvalid);
     presented = cycle + 1;
@@ -2394,8 +2425,17 @@ module mrm_tb;
     arm();
     wait_streams();
     if (ref_held == 0 || reference_starts != 1)
-      fail($sformatf("held_start_late: the ref_tuser beat was held for %0d cycles and taken %0d times", ref_held, reference_starts));
+      fail($sformatf("%s: the ref_tuser beat was held for %0d cycles and taken %0d times", name, ref_held, reference_starts));
     repeat (200) @(negedge clk);
+  endtask
+
+  task automatic held_start_pass(input int round, input int late_by);
+    int errors_before;
+    longint presented;
+    longint lag;
+    errors_before = errors;
+    lag = 0;
+    hold_reference_start("held_start_late", 2 * round + 2, presented);
 
     // frames 2 and 3
     planned = 0;
@@ -2437,6 +2477,97 @@ module mrm_tb;
     held_start_pass(2, 800);
     held_start_pass(3, 900);
     check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd16, "held_start_late: BAND_COUNT");
+  endtask
+
+  // a held reference start, then frame 5 of the crossed case cut in line 3 of band 0 and frame 6 of two bands,
+  // whose ref_tuser, the third of band 0, comes late_by cycles after its test_sof and pairs with nothing. frame 6
+  // pairs with frame 5's reference start, so the tiles of its band 0 that lane 3 reads before that ref_tuser are
+  // exact from frame 5's references in both passes, the rest of the band is marked, and band 1 underruns from
+  // tile 0 in every lane
+  localparam int UNPAIRED_CUT = 488;
+  localparam int UNPAIRED_TRAIL = 27;
+  // the lanes see a ref_tuser beat as long after it is taken as a test beat, and B, the write of the band's last
+  // test word, comes 1 to 4 cycles after that word completes. the bounds on the first marked tile keep this many
+  // cycles more on either side
+  localparam int READ_MARGIN = 12;
+
+  task automatic unpaired_start_pass(input int late_by);
+    int errors_before;
+    longint presented;
+    int late;
+    int unmarked_to;
+    int marked_from;
+    int value;
+    errors_before = errors;
+    late = 0;
+    unmarked_to = 0;
+    marked_from = TILES_PER_BAND;
+    hold_reference_start("unpaired_reference_start", 4, presented);
+
+    // frames 5 and 6
+    planned = 0;
+    plan_frame(0, UNPAIRED_CUT);
+    plan_frame(4, 2 * BEATS_PER_BAND);
+    pause_before(1, 0, late_by - UNPAIRED_TRAIL);
+    // the case's frame 1 is frame 6's test against frame 5's references
+    expect_nothing();
+    expect_bands(1, 0, 2);
+    mark_band = 2;
+    first_marked_tile = TILES_PER_BAND;
+    expect_underruns(3, 1, 0);
+    start_planned(0, UNPAIRED_TRAIL);
+    wait_streams();
+    clear_gaps();
+    wait_drain();
+    mark_band = -1;
+    show_starts($sformatf("unpaired_reference_start: held beat presented at edge %0d, then frames of %0d and %0d beats",
+                          presented, UNPAIRED_CUT, 2 * BEATS_PER_BAND));
+
+    // first marked tile of band 0
+    if (reference_starts != 3 || camera_starts != 2) begin
+      fail($sformatf("unpaired_reference_start: %0d reference and %0d test starts taken, expected 3 and 2", reference_starts,
+                     camera_starts));
+    end else begin
+      // lane 3 issues its last read of tile j at B + 32j + 52
+      late = reference_start_edge[2] - camera_start_edge[1] - (BEATS_PER_BAND - 1);
+      for (int tile = 0; tile < TILES_PER_BAND; tile++) begin
+        if (32 * tile + 52 + READ_MARGIN < late - 4)
+          unmarked_to = tile + 1;
+        if (32 * tile + 52 > late - 1 + READ_MARGIN && marked_from == TILES_PER_BAND)
+          marked_from = tile;
+      end
+      if (first_marked_tile < unmarked_to)
+        fail($sformatf("unpaired_reference_start: band 0 of frame 6 marked from tile %0d, though every lane had read tiles 0 to %0d before frame 6's ref_tuser",
+                       first_marked_tile, unmarked_to - 1));
+      if (first_marked_tile > marked_from)
+        fail($sformatf("unpaired_reference_start: band 0 of frame 6 marked from tile %0d, though lane 3 read tile %0d after frame 6's ref_tuser",
+                       first_marked_tile, marked_from));
+    end
+
+    // both bands in every lane
+    read_field(REG_STATUS, 32'hF, value);
+    if (value != 4'hF)
+      fail($sformatf("unpaired_reference_start: STATUS underrun bits %b, expected 1111", value[3:0]));
+    read_field(REG_UNDERRUN_COUNT, 32'hFFFF, value);
+    if (value != 8)
+      fail($sformatf("unpaired_reference_start: UNDERRUN_COUNT %0d, expected 8", value));
+    reg_write(REG_STATUS, 32'hF);
+    reg_write(REG_UNDERRUN_COUNT, 32'h0);
+    $display("unpaired_reference_start: ref_tuser of frame 6 %0d cycles after its test_sof and %0d after its band 0, band 0 marked from tile %0d (expected from tile %0d to %0d), %0d of %0d residual words marked bad, %0d errors",
+             late_by, late, first_marked_tile, unmarked_to, marked_from, bad_received, res_received, errors - errors_before);
+  endtask
+
+  task automatic test_unpaired_reference_start();
+    int lags [7];
+    load_case("crossed");
+    configure(case_threshold, case_dthreshold);
+    arm();
+
+    // from band 0 marked whole to tiles 0 to 5 unmarked
+    lags = '{540, 581, 615, 641, 669, 698, 730};
+    foreach (lags[index])
+      unpaired_start_pass(lags[index]);
+    check_reg(REG_BAND_COUNT, 32'hFFFF, 2 * $size(lags), "unpaired_reference_start: BAND_COUNT");
   endtask
 
   // a plan of frames sent and checked, the reference changes undone afterwards
@@ -3443,6 +3574,7 @@ module mrm_tb;
     expect_bad = 1'b0;
     underrun_band = -1;
     underrun_bands = 1;
+    mark_band = -1;
     skip_after = MAX_BEATS;
     planned = 0;
     clear_reference_changes();
@@ -3508,6 +3640,7 @@ module mrm_tb;
       "start_queue_full": test_start_queue_full();
       "idle_phase": test_idle_phase();
       "bist_window": test_bist_window();
+      "unpaired_reference_start": test_unpaired_reference_start();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -3546,6 +3679,8 @@ module mrm_tb;
     expect_bad = 1'b0;
     underrun_band = -1;
     underrun_bands = 1;
+    mark_band = -1;
+    first_marked_tile = TILES_PER_BAND;
     band_marked = 1'b0;
     marked_bands = 0;
     res_received = 0;

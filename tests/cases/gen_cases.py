@@ -237,6 +237,17 @@ def stale_case(rng):
     return np.concatenate([test, second]), np.concatenate([references, references], axis=1)
 
 
+def crossed_case(rng):
+    # the third frame's test against the first frame's references, as the second frame, for a frame that is
+    # paired with the reference start of an earlier frame. the third frame's dies have gains and offsets of
+    # their own, so its medians differ from the first frame's in every tile
+    test, references, pattern = wafer_case(rng, 1, 8)
+    second = to_pixels(test + noise(rng, test.shape, 1.5))
+    add_spots(rng, second, pattern, 8, 1, 2)
+    others = die_stack(rng, pattern, FRAME_LINES)
+    return np.concatenate([test, second, second]), np.concatenate([references, references, others], axis=1)
+
+
 def tiles_case(rng):
     lines = 2 * FRAME_LINES
     test = np.zeros((lines, WIDTH), dtype=np.uint8)
@@ -324,8 +335,17 @@ def build_cases():
     test, references = stale_case(rng)
     cases["stale"] = case_files(test, references, model.THRESHOLD_RESET, model.DTHRESHOLD_RESET)
 
+    test, references = crossed_case(rng)
+    cases["crossed"] = case_files(test, references, model.THRESHOLD_RESET, model.DTHRESHOLD_RESET)
+    # against their own references the test words of every tile give other residuals in every lane
+    words = [data for _, _, _, data in cases["crossed"][1].words]
+    band = model.WORDS_PER_BAND
+    assert all(any((words[2 * band + word] ^ words[4 * band + word]) >> (20 * lane) & 0xFFFFF
+                   for word in range(32 * tile, 32 * tile + 32))
+               for lane in range(4) for tile in range(16))
+
     # cases that the bench checks with the candidate stream never stalled must not fill the fifo
-    for name in ("workload", "tiles", "tiles_dzero", "tiles_thresholds", "bypass", "stale"):
+    for name in ("workload", "tiles", "tiles_dzero", "tiles_thresholds", "bypass", "stale", "crossed"):
         assert model.fifo_peak(cases[name][1].fifo_writes) <= CLEAN_FIFO_PEAK, name
     assert model.fifo_peak(cases["events"][1].fifo_writes) > 32
 
