@@ -49,7 +49,7 @@
       "+test=bist,idle_bist",
       "+test=bist_rules,skipped_reference,start_queue_full",
       "+test=reset_access,bist_window",
-      "+test=rearm_underrun,cut_frame_late,rearm_pairing,cut_lead_pairing,same_edge_pairing",
+      "+test=rearm_underrun,cut_frame_late,rearm_pairing,cut_lead_pairing,same_edge_pairing,band_starts_lead,band_starts_trail",
       "+test=disable_trail,disable_bubble,lead_pairing,held_start_late,unpaired_reference_start"
     ]
   },

@@ -225,7 +225,7 @@ module mrm_tb;
 
   // frames of any length, the same in both streams, each sent from consecutive bands of the case with its
   // start flag on its first beat only. planned is 0 for the case's own frames
-  localparam int MAX_PLANNED = 40;
+  localparam int MAX_PLANNED = 80;
   int planned;
   int planned_from [MAX_PLANNED];
   int planned_start [MAX_PLANNED];
@@ -382,11 +382,15 @@ module mrm_tb;
     return planned == 0 ? 0 : planned_start[planned - 1] + planned_beats[planned - 1];
   endfunction
 
+  task automatic pause_in(input int gap, input int frame, input int camera_cycles, input int reference_cycles);
+    camera_gap_at[gap] = planned_start[frame];
+    camera_gap_length[gap] = camera_cycles;
+    reference_gap_at[gap] = planned_start[frame];
+    reference_gap_length[gap] = reference_cycles;
+  endtask
+
   task automatic pause_before(input int frame, input int camera_cycles, input int reference_cycles);
-    camera_gap_at[frame - 1] = planned_start[frame];
-    camera_gap_length[frame - 1] = camera_cycles;
-    reference_gap_at[frame - 1] = planned_start[frame];
-    reference_gap_length[frame - 1] = reference_cycles;
+    pause_in(frame - 1, frame, camera_cycles, reference_cycles);
   endtask
 
   task automatic start_planned(input int camera_delay, input int reference_delay);
@@ -845,7 +849,7 @@ module mrm_tb;
   longint reference_taken_at [MAX_BEATS];
 
   // start of frame edges, counted from power-up
-  localparam int MAX_STARTS = 16;
+  localparam int MAX_STARTS = 80;
   longint camera_start_edge [MAX_STARTS];
   longint reference_start_edge [MAX_STARTS];
   int camera_starts;
@@ -3048,6 +3052,105 @@ module mrm_tb;
     check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd8, "start_queue_full: BAND_COUNT");
   endtask
 
+  // after a re-arm, cuts - 1 frames of 2 beats and one of last_cut beats, every start of both streams in band 0,
+  // then a frame of one band
+  localparam int LEAD_LAST_CUT = 442;
+  localparam int TRAIL_LAST_CUT = 445;
+  // references this far ahead bring every reference start of the cut frames before the first test_sof
+  localparam int STARTS_LEAD = 362;
+  // the last frame's reference behind the trail of the cut frames, so it starts after its band is complete
+  localparam int STARTS_LATE = 759;
+
+  task automatic plan_band_starts(input int round, input int cuts, input int last_cut);
+    int band;
+    band = (2 * round + 1) % (frames * bands_per_frame);
+    reg_write(REG_CTRL, 32'd0);
+    armed = 1'b0;
+    arm();
+    planned = 0;
+    for (int frame = 1; frame < cuts; frame++)
+      plan_frame(band, 2);
+    plan_frame(band, last_cut);
+    plan_frame((band + 3) % (frames * bands_per_frame), BEATS_PER_BAND);
+    expect_nothing();
+    expect_planned(cuts);
+  endtask
+
+  task automatic show_band_starts(input string name, input int cuts);
+    $display("%s: %0d cut frames, ref_tuser of frames %0d to %0d taken at edges %0d %0d %0d, their test_sof at %0d %0d %0d; frame %0d's ref_tuser at %0d, its test_sof at %0d",
+             name, cuts, cuts - 2, cuts, reference_start_edge[cuts - 3], reference_start_edge[cuts - 2], reference_start_edge[cuts - 1],
+             camera_start_edge[cuts - 3], camera_start_edge[cuts - 2], camera_start_edge[cuts - 1], cuts + 1,
+             reference_start_edge[cuts], camera_start_edge[cuts]);
+  endtask
+
+  // the lanes hold every reference start of band 0 until its test start comes, so the last frame pairs with its
+  // own and is exact
+  task automatic band_starts_lead_pass(input int round, input int cuts);
+    int errors_before;
+    errors_before = errors;
+    plan_band_starts(round, cuts, LEAD_LAST_CUT);
+    expect_underrun(-1, TILES_PER_BAND);
+    stream_plan(STARTS_LEAD, 0);
+    if (reference_starts != cuts + 1 || camera_starts != cuts + 1) begin
+      fail($sformatf("band_starts_lead: %0d reference and %0d test starts taken, expected %0d of each", reference_starts,
+                     camera_starts, cuts + 1));
+    end else begin
+      show_band_starts("band_starts_lead", cuts);
+      if (reference_start_edge[cuts - 1] >= camera_start_edge[0])
+        fail($sformatf("band_starts_lead: ref_tuser of frame %0d at edge %0d, not ahead of the first test_sof at %0d", cuts,
+                       reference_start_edge[cuts - 1], camera_start_edge[0]));
+    end
+    check_underrun_registers("band_starts_lead");
+    $display("band_starts_lead: %0d starts of each stream in band 0, %0d of %0d residual words marked bad, %0d errors", cuts + 1,
+             bad_received, res_received, errors - errors_before);
+  endtask
+
+  // the lanes hold every test start of band 0 until its reference start comes, so the last frame waits for its own,
+  // which comes after its band is complete, and underruns from tile 0 in every lane
+  task automatic band_starts_trail_pass(input int round, input int cuts, input int trail_by);
+    int errors_before;
+    errors_before = errors;
+    plan_band_starts(round, cuts, TRAIL_LAST_CUT);
+    pause_in(0, cuts, 0, STARTS_LATE);
+    expect_underrun(planned_from[cuts] / BEATS_PER_BAND, 0);
+    stream_plan(0, trail_by);
+    if (reference_starts != cuts + 1 || camera_starts != cuts + 1) begin
+      fail($sformatf("band_starts_trail: %0d reference and %0d test starts taken, expected %0d of each", reference_starts,
+                     camera_starts, cuts + 1));
+    end else begin
+      show_band_starts("band_starts_trail", cuts);
+      if (camera_start_edge[cuts - 1] >= reference_start_edge[0])
+        fail($sformatf("band_starts_trail: test_sof of frame %0d at edge %0d, not ahead of the first ref_tuser at %0d", cuts,
+                       camera_start_edge[cuts - 1], reference_start_edge[0]));
+      if (reference_start_edge[cuts] - camera_start_edge[cuts] <= BEATS_PER_BAND)
+        fail($sformatf("band_starts_trail: ref_tuser of frame %0d only %0d cycles after its test_sof, inside its band", cuts + 1,
+                       reference_start_edge[cuts] - camera_start_edge[cuts]));
+    end
+    check_underrun_registers("band_starts_trail");
+    $display("band_starts_trail: %0d starts of each stream in band 0 with the references %0d cycles behind, %0d of %0d residual words marked bad, %0d errors",
+             cuts + 1, trail_by, bad_received, res_received, errors - errors_before);
+  endtask
+
+  // 33 cut frames, and more: the lanes keep any number of starts in a band
+  task automatic test_band_starts_lead();
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    band_starts_lead_pass(0, 33);
+    band_starts_lead_pass(1, 39);
+    band_starts_lead_pass(2, 69);
+    check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd3, "band_starts_lead: BAND_COUNT");
+  endtask
+
+  // at 140 cycles behind, all 70 test starts come before the first reference start
+  task automatic test_band_starts_trail();
+    load_case("workload");
+    configure(case_threshold, case_dthreshold);
+    band_starts_trail_pass(0, 33, 100);
+    band_starts_trail_pass(1, 39, 100);
+    band_starts_trail_pass(2, 69, 140);
+    check_reg(REG_BAND_COUNT, 32'hFFFF, 32'd3, "band_starts_trail: BAND_COUNT");
+  endtask
+
   // idle tests
   task automatic test_idle_restart();
     int latency;
@@ -3641,6 +3744,8 @@ module mrm_tb;
       "idle_phase": test_idle_phase();
       "bist_window": test_bist_window();
       "unpaired_reference_start": test_unpaired_reference_start();
+      "band_starts_lead": test_band_starts_lead();
+      "band_starts_trail": test_band_starts_trail();
       default: fail({"unknown test ", name});
     endcase
   endtask
