@@ -35,7 +35,7 @@
       "tb/mrm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/workload", "tests/cases/events", "tests/cases/tiles", "tests/cases/tiles_dzero", "tests/cases/tiles_thresholds", "tests/cases/bypass", "tests/cases/stale"],
+    "data": ["tests/cases/workload", "tests/cases/events", "tests/cases/tiles", "tests/cases/tiles_dzero", "tests/cases/tiles_thresholds", "tests/cases/bypass", "tests/cases/stale", "tests/cases/crossed"],
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
