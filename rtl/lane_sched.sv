@@ -148,7 +148,7 @@ module lane_sched (
   // unpaired start of the other stream in its band, and one left in a band that the other stream has passed pairs
   // with nothing, so only one stream has unpaired starts at a time. they are kept in a ring of bands, with a count
   // for each band
-  localparam int PAIR_COUNT_BITS = 16;
+  localparam int PAIR_COUNT_BITS = 5;
   localparam logic [PAIR_COUNT_BITS-1:0] PAIR_COUNT_FULL = '1;
 
   function automatic logic band_after(input logic [3:0] band, input logic [3:0] other);
@@ -225,7 +225,8 @@ module lane_sched (
   end
 
   // a full count is kept for good: the band's test frames then wait rather than pair with the wrong reference.
-  // only the test stream can reach it, because the reference is held short of it
+  // only the test stream can reach it, because the reference is held from 24 unpaired starts, which leaves room
+  // for the beats in flight
   assign head_pop = head_pair && queue_count[head] == PAIR_COUNT_BITS'(1);
   assign ref_closes_band = head_pop && !queue_ref;
   assign merge = push && size != 3'd0 && queue_band[tail] == push_band;
@@ -236,7 +237,7 @@ module lane_sched (
   assign evict = append && size == 3'd4 && !head_pop;
 
   assign ref_start_room = !(queue_ref && size != 3'd0 && queue_band[tail] == ref_band
-                            && &queue_count[tail][PAIR_COUNT_BITS-1:4]);
+                            && &queue_count[tail][PAIR_COUNT_BITS-1:3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,27 +383,15 @@ module lane_sched (
                            && ref_start_room;
 
   // a reference start begins its band again, and beats already in flight can complete its first words before
-  // the stream is held. a rewritten word that the statistics pass has read and the apply pass has not is
-  // dropped, so both passes read the same frame. the pass does not read the word again, and the end of the
-  // words written before the start tells a rewritten word from a new one
-  logic [10:0] rewrite_end;
+  // the stream is held. a word that the statistics pass has read and the apply pass has not is therefore not
+  // written, so both passes read the same frame. the pass does not read it again, and a word that came after
+  // its read is an underrun whose tile is marked anyway
   logic [10:0] ref_write_key;
   logic        ref_write_dropped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rewrite_end <= '0;
-    end else if (restart) begin
-      rewrite_end <= restart_position;
-    end else if (ahead_of(ref_written_position, rewrite_end)) begin
-      rewrite_end <= ref_written_position;
-    end
-  end
-
   assign ref_write_key = {ref_written_position[10:7], ref_written_position[4:1], ref_written_position[6:5],
                           ref_written_position[0]};
-  assign ref_write_dropped = ahead_of(rewrite_end, ref_written_position) && ahead_of(stats_position, ref_write_key)
-                          && !ahead_of(apply_position, ref_write_key);
+  assign ref_write_dropped = ahead_of(stats_position, ref_write_key) && !ahead_of(apply_position, ref_write_key);
 
   // macro accesses for the next cycle
   logic [7:0] stats_address;
