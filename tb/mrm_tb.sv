@@ -3013,9 +3013,11 @@ module mrm_tb;
   endtask
 
   // 31 frames of one beat in one band, then a frame of one band there and a frame in the next band, with the
-  // references REFERENCE_LEAD cycles ahead, so all 32 reference starts of the band come before its first test
-  // start. the 32nd test start pairs with the 32nd reference start, and both frames are exact
+  // references REFERENCE_LEAD cycles ahead. the lanes hold the reference stream once a band has
+  // HELD_REFERENCE_STARTS unpaired reference starts, so at least that many come before its first test start. the
+  // 32nd test start pairs with the 32nd reference start, and both frames are exact
   localparam int BAND_STARTS_MAX = 31;
+  localparam int HELD_REFERENCE_STARTS = 24;
 
   task automatic start_queue_round(input int round);
     int errors_before;
@@ -3033,10 +3035,10 @@ module mrm_tb;
     expect_underrun(-1, TILES_PER_BAND);
     stream_plan(REFERENCE_LEAD, 0);
 
-    // reference starts all ahead
-    if (reference_taken_at[BAND_STARTS_MAX] >= first_camera_cycle)
+    // reference starts ahead up to the hold
+    if (reference_taken_at[HELD_REFERENCE_STARTS - 1] >= first_camera_cycle)
       fail($sformatf("start_queue_full: reference beat %0d taken at cycle %0d, not ahead of the first test_sof at %0d",
-                     BAND_STARTS_MAX, reference_taken_at[BAND_STARTS_MAX], first_camera_cycle));
+                     HELD_REFERENCE_STARTS - 1, reference_taken_at[HELD_REFERENCE_STARTS - 1], first_camera_cycle));
     check_underrun_registers("start_queue_full");
     $display("start_queue_full: round %0d, %0d starts in one band in each stream, %0d of %0d residual words marked bad, %0d errors",
              round + 1, BAND_STARTS_MAX + 1, bad_received, res_received, errors - errors_before);
@@ -3083,8 +3085,8 @@ module mrm_tb;
              reference_start_edge[cuts], camera_start_edge[cuts]);
   endtask
 
-  // the lanes hold every reference start of band 0 until its test start comes, so the last frame pairs with its
-  // own and is exact
+  // the lanes keep every reference start of band 0 until its test start comes, and hold the stream once a band has
+  // HELD_REFERENCE_STARTS of them, so the last frame pairs with its own and is exact
   task automatic band_starts_lead_pass(input int round, input int cuts);
     int errors_before;
     errors_before = errors;
@@ -3096,9 +3098,9 @@ module mrm_tb;
                      camera_starts, cuts + 1));
     end else begin
       show_band_starts("band_starts_lead", cuts);
-      if (reference_start_edge[cuts - 1] >= camera_start_edge[0])
-        fail($sformatf("band_starts_lead: ref_tuser of frame %0d at edge %0d, not ahead of the first test_sof at %0d", cuts,
-                       reference_start_edge[cuts - 1], camera_start_edge[0]));
+      if (reference_start_edge[HELD_REFERENCE_STARTS - 1] >= camera_start_edge[0])
+        fail($sformatf("band_starts_lead: ref_tuser of frame %0d at edge %0d, not ahead of the first test_sof at %0d",
+                       HELD_REFERENCE_STARTS, reference_start_edge[HELD_REFERENCE_STARTS - 1], camera_start_edge[0]));
     end
     check_underrun_registers("band_starts_lead");
     $display("band_starts_lead: %0d starts of each stream in band 0, %0d of %0d residual words marked bad, %0d errors", cuts + 1,
