@@ -712,12 +712,26 @@ with nothing. A test frame that never pairs is then an underrun in every band up
 to the next test start of frame, while a reference start that never pairs changes
 no mark. A re-arm clears every unpaired start.
 
+Every reference start begins its band again at word 0, and the beats that are
+already on their way complete the first words of the band before ``ref_tready``
+can fall. A reference word whose place the statistics pass has read and the apply
+pass has not is therefore not written, so both passes of a tile read the same
+reference frame. The statistics pass does not read that place again, and a word
+that arrives only after its read is an underrun whose tile is marked anyway.
+
 Each lane queues the unpaired starts of the stream that leads, by band, with a
-count for each band. The queue holds four bands of up to 31 starts each. A
-start beyond that is lost, and the frames of that band can then be paired
-wrongly. The reference stream cannot lead by four bands, so only a camera four
-bands ahead of its reference, or more than 31 unpaired starts in one band,
-can fill it.
+count for each of the four latest bands. ``ref_tready`` is held low while a band
+holds 24 unpaired reference starts, so no reference start is lost, and the held
+stream goes on as soon as test starts pair with them. The test stream cannot be
+held. A band's count of unpaired test starts stops at 31, and from then on no
+test frame of that band pairs, so each is an underrun up to the next test start
+of frame in a later band. Its residuals are then marked even where its reference
+would have come in time, but a frame is never paired with the wrong reference.
+Only a camera more than 30 starts ahead of its reference within one band reaches
+that count. A test start in a fifth band takes the place of the oldest. That
+band lies four bands behind the test stream, its passes are over, and its frames
+are no longer the latest, so pairing its starts would change no mark. The
+reference stream cannot lead by four bands.
 
 Marking from the first affected tile is always in time. The apply read of a word
 comes 97 - 8i cycles after its statistics read, at least 73 cycles in every lane,
