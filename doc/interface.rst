@@ -263,7 +263,10 @@ residuals are sent for it. Reference words that an earlier frame wrote in the
 band of a start of frame, or in a later band, count as not written until the
 reference frame starts with its ``ref_tuser`` beat, which may also come before
 the ``test_sof`` beat. A reference for the new frame that arrives too late is
-therefore an underrun from tile 0.
+therefore an underrun from tile 0. Any number of starts of frame may fall in one
+band. Where the test starts of a band run more than 30 ahead of its reference
+starts, the later frames of that band are marked as underruns, as the
+specification's section Underrun describes.
 
 .. list-table:: Pixels of test beat c of a line (lane l = 0 to 3)
    :header-rows: 1
@@ -302,7 +305,10 @@ carries the pixels of the same position as a test beat, for all four references.
 ``ref_tuser``, one held over a stop included, starts a reference frame at beat 0
 of the band that it falls in, as ``test_sof`` does for the test stream. The n-th
 ``ref_tuser`` beat in a band pairs with the n-th ``test_sof`` beat in that band,
-counted since the last re-arm. A frame's ``ref_tuser`` beat must fall in the band
+counted since the last re-arm. A ``ref_tuser`` beat that pairs with nothing
+changes no residual of a tile whose statistics reads came before it, and the
+later tiles of the band are marked where they find a word not yet written again.
+A frame's ``ref_tuser`` beat must fall in the band
 of its ``test_sof``, because otherwise the two streams stay one band apart until
 the next re-arm, and a reference stream one band ahead gives wrong residuals
 without any mark.
@@ -314,8 +320,9 @@ bit 5) and is otherwise processed as usual. Beats discarded before the first
 ``ref_tuser`` after a re-arm are not checked.
 
 ``ref_tready`` is low during a core reset, while CTRL.enable is 0, from a BIST
-start request until the start is refused or the run is done, and while a lane
-cannot yet take the next reference words. A lane takes a word only once the
+start request until the start is refused or the run is done, while a lane
+cannot yet take the next reference words, and while a band holds 24 reference
+starts that no test start has paired with yet. A lane takes a word only once the
 apply pass no longer needs the word of two bands earlier that it replaces, so
 ``ref_tready`` holds a stream that leads the test stream by about 47 cycles or
 more (44 to 47 cycles, depending on the slot phase). Any lead gives exact
