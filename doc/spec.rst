@@ -1291,7 +1291,13 @@ are 0.6 / 1.25 = 0.48% for the lane and 1.4 / 1.25 = 1.12% for the top.
 Current density must stay under 60% of the technology LEF's DC limit on every
 wire and via at 1.25 times the workload power, which is 48% of the limit at the
 workload power. The margin covers a 125 C junction and a fifteen-year life. It
-is checked at both levels from the sign-off current files.
+is checked at both levels from the sign-off current files. Those currents are
+estimates on Metal1. The solver joins the shapes of each cell's supply pin by
+1 mOhm links, which the current file leaves out, so a long pin (such as the
+16.8 um rail shape of ``sg13g2_sdfrbpq_1``) shorts the rail that it overlaps,
+and the short pieces of rail between such pins carry more current in the file
+than in the drawn metal (155 uA against 57 uA on the worst piece of run
+signoff-21a).
 
 .. list-table:: Current density limits
    :header-rows: 1
@@ -1855,6 +1861,19 @@ with it in the run records.
      - floorplan check of the lane's placement: the pairing's registers made
        each of the lane's four scan chains 704 flops long, where the check
        allows under 700, and the narrower counts bring them to 699
+   * - a251fa1, 6e26ad6
+     - ``lane_sched`` does not write a reference word whose place the
+       statistics pass has read and the apply pass has not, holds the
+       reference stream at 24 unpaired starts of a band, keeps a full count of
+       31 unpaired test starts, and lets a test start in a fifth band take the
+       place of the oldest (section Underrun). Neither adds a register, so
+       each scan chain keeps 699 flops
+     - bench tests unpaired_reference_start, band_starts_lead and
+       band_starts_trail: an unpaired ``ref_tuser`` after a band's first
+       statistics reads rewrote words that its apply pass had still to read,
+       so an unmarked tile mixed two reference frames, and a 32nd unpaired
+       start of a band was lost, so an exact frame was marked or a late one
+       paired with an earlier frame's reference words
 
 The first change adds 2,593 um2 of synthesized cells to the lane (219,842 um2), so
 the outlines that the flow derives from them grew slightly: the lane to
@@ -1870,8 +1889,10 @@ the top's 3,371.04 x 2,407.86 um (8.117 mm2, 1.40:1), run signoff-18. With
 commits 0d65565 and c081f48 the lane has 225,481 um2 of synthesized cells and
 2,796 registers, 51 more than before, and its die is 1,492.32 x 994.14 um
 (1.484 mm2, 1.50:1), run signoff-19, and the top's 3,365.28 x 2,404.08 um
-(8.090 mm2, 1.40:1), run signoff-21. The table below gives the outlines at the
-freeze.
+(8.090 mm2, 1.40:1), run signoff-21. With commits a251fa1 and 6e26ad6 the lane
+has 226,778 um2 of synthesized cells and still 2,796 registers, and its die is
+1,493.76 x 994.14 um (1.485 mm2, 1.50:1), run signoff-22. The table below gives
+the outlines at the freeze.
 
 At 53% utilization (standard cells and macros over the core, 35% allowed for
 scan, the clock tree and repair) the outlines are:
