@@ -1233,6 +1233,28 @@ area after placement, and utilization counts cells and macros over the core.
      - antenna-gds: one SRAM input at 227.8 against 200
      - not read
      - signoff-21
+   * - signoff-22a
+     - mrm_lane
+     - 6e26ad6 (unpaired reference starts, start queue), from an empty build
+     - sign-off
+     - +0.195
+     - 0
+     - +0.029
+     - 0
+     - none; release bars passed but for the record of signoff-21b, then recorded
+     - 354,066 (56.4%)
+     - signoff-22
+   * - signoff-22b
+     - mrm_top
+     - 6e26ad6 on signoff-22a, from an empty build
+     - global route, stopped
+     - +0.290 after the clock tree
+     - 0
+     - +0.074 after the clock tree
+     - 85 before repair
+     - not routed
+     - not read
+     - signoff-22
 
 Records: `lane-1 <lane-1.rst>`_, `lane-4 <lane-4.rst>`_, `top-1 <top-1.rst>`_
 (top-1 to top-4), `top-5 <top-5.rst>`_, `cts-1 <cts-1.rst>`_ (lane-5 and top-6),
@@ -1265,3 +1287,4 @@ and `signoff-18 <signoff-18.rst>`_ (both levels laid out again for two reference
 and `signoff-19 <signoff-19.rst>`_ (the lane laid out again for the start-of-frame pairing, and the top's route in its diode rounds),
 and `signoff-20 <signoff-20.rst>`_ (the top's congestion beside the input stage and in the channel, and two spacings of its west pins),
 and `signoff-21 <signoff-21.rst>`_ (antennas inside the macros, the top's west pins by the lane pins they feed, and both levels signed off).
+and `signoff-22 <signoff-22.rst>`_ (the lane laid out again for unpaired reference starts and the start queue's limit, and the cause of the top's EM miss).

@@ -5,20 +5,20 @@ mrm_lane,bench_idle_start_ns,36469.8
 mrm_lane,bench_load_end_ns,33161.9
 mrm_lane,bench_load_start_ns,10074.1
 mrm_lane,bench_pixels_per_cycle,8
-mrm_lane,cell_area_um2,350203
-mrm_lane,core_area_um2,1.45255e+06
-mrm_lane,die_area_um2,1.48358e+06
-mrm_lane,die_aspect,1.50112
+mrm_lane,cell_area_um2,354066
+mrm_lane,core_area_um2,1.45396e+06
+mrm_lane,die_area_um2,1.48501e+06
+mrm_lane,die_aspect,1.50257
 mrm_lane,excepted_endpoints,5234
 mrm_lane,exceptions,9
-mrm_lane,hold_slack_ns,0.039158
+mrm_lane,hold_slack_ns,0.028549
 mrm_lane,max_delays_ns,47.518
 mrm_lane,period_ns,7.518
-mrm_lane,power_mw,46.2283
-mrm_lane,setup_slack_ns,0.171511
-mrm_lane,synth_cells,12955
+mrm_lane,power_mw,46.2299
+mrm_lane,setup_slack_ns,0.194732
+mrm_lane,synth_cells,13067
 mrm_lane,timed_endpoints,25943
-mrm_lane,wire_length_um,1.30385e+06
+mrm_lane,wire_length_um,1.33202e+06
 mrm_top,bench_fit_round_trip_max,22
 mrm_top,bench_idle_end_ns,52257.6
 mrm_top,bench_idle_start_ns,36469.8

@@ -26,7 +26,7 @@ DRC and LVS clean with the lanes as black boxes. The project's antenna check
 of both GDS files of signoff-21, with the SRAMs' and lanes' own metal and
 gates, finds no marker. The ECO sets the top's clock regions level on the
 route's extraction, which the global routes' estimates had left about 1 ns
-apart in run signoff-14. runs/signoff.csv holds the figures of signoff-21.
+apart in run signoff-14. runs/signoff.csv holds the lane figures of signoff-22a and the top figures of signoff-21a.
 
 The design is **not signed off** as a whole, because three of the project's
 own checks miss and stand in `signoff/pending` with their figures and causes.
